@@ -1,0 +1,526 @@
+Rename unit plan
+================
+
+The rename unit renames decoded groups of up to four uops for a two-thread SMT server core and allocates each
+thread's share of the core's resources under caps that a cap controller moves between the threads. It is one level,
+``rename_unit``, hardened as a single partition on ASAP7 with the metal stack cut to M7, and clocked at 850 MHz
+(1,176 ps). The 600-bit L2-to-L1 fill bus crosses it from north to south through two register stages.
+
+This plan is the specification of the block's structure, floorplan and clocking. What is seen at the ports and in the
+configuration registers is specified in *Rename unit interface*, and is not repeated here. The faults found in review
+and the tests that cover them are listed in *Design review*.
+
+Pipeline
+--------
+
+We keep the allocate loop in one stage and put two-entry queues on both sides of it, so that every ready and the
+dispatch outputs come from flops. Each thread has a separate input queue and ready, and a thread that its caps hold
+back does not block the other.
+
+.. list-table:: Rename path
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - work
+   * - D
+     - ``n``
+     - The group is taken from the decode pins into its thread's input queue. ``decode_ready[t]`` is a flop, high
+       when at most one entry is held after the push and pop of this edge. The pop comes from the allocate loop.
+   * - R
+     - ``n + 1``
+     - Thread pick among heads that can allocate (round robin when both can), twelve map reads, bypass from older
+       slots, all-or-nothing allocation against registered headroom and the pick queues, ROB row and checkpoint pick,
+       map write, counter update, snapshot into the staging register.
+   * - O
+     - ``n + 1``
+     - The renamed group lands in the output queue, which drives the dispatch pins from flops.
+   * - W
+     - ``n + 2``
+     - Staged snapshot written to its checkpoint row and the group's history-buffer row written. The group can be
+       taken at dispatch from this edge.
+
+The rename latency is therefore two cycles against a limit of four. A group is renamed only when the output queue
+held at most one group at the start of the cycle. ``dispatch_ready`` only pops the queue and stays out of the
+allocate loop. If placed timing calls for it, one more stage may be added by splitting the map read from allocation
+with the map write forwarded. No other split is planned.
+
+Commit, flush and release inputs are registered at the pins before any logic uses them.
+
+.. list-table:: Commit and flush paths
+   :header-rows: 1
+
+   * - edge
+     - commit
+     - branch flush
+     - thread flush
+   * - ``c`` or ``f``
+     - taken into the commit queue
+     - flush registered
+     - flush registered
+   * - ``+1``
+     - history-buffer row read when the port is granted
+     - thread stops renaming, its untaken groups dropped, checkpoint row read, younger rows and checkpoints marked
+       squashed
+     - thread stops renaming, its untaken groups dropped, its rows and checkpoints marked squashed, first queued
+       commit read ahead of any walk
+   * - ``+2``
+     - tags freed, retirement map written, occupancy lowered, commit count added
+     - snapshot parity checked and written into the map
+     - first queued commit applied, second one read
+   * - ``+3``
+     - freed tags reach the pick queues
+     - a waiting group of the thread is renamed on the restored map
+     - second commit applied, map loaded from the retirement map's next state
+   * - ``+4``
+     - freed tags can be allocated
+     -
+     - a waiting group of the thread is renamed
+
+The restore latency is 3 for a branch flush and at most 4 for a thread flush, against a limit of 4, counted as
+*Rename unit interface* defines it (section "Restore latency").
+
+Notes on the flush path:
+
+* A group counts as taken by the core when dispatch accepted it at or before the edge that registers the flush. No
+  group of the flushed thread may be offered in the cycle after edge ``f``, so ``dispatch_valid`` is the head's valid
+  flop gated by the registered flush of the head's thread. This is the one dispatch output with logic after its
+  flop, and its budget of 501 ps leaves ample room for the gate.
+* A dropped group returns its issue, load and store counts at once, because the core never sends a release for a
+  group it did not take.
+* A branch in slot 0 to 2 leaves younger uops in its own row. The flush squashes them, the core commits the row with a
+  mask of the older slots, and the commit frees the new tags of the masked-out slots.
+* On a parity error the map is not loaded from the snapshot. The thread stays held until the branch's row has
+  committed and is then loaded from the retirement map, which by then equals the snapshot. ``config_parity_error`` is
+  raised and the error counted. A history-buffer row with bad parity frees no tag and is counted.
+* Squashed rows are walked, one row per granted history-buffer read, in any order. The thread renames again as soon as
+  its map is restored, and the walk goes on behind it.
+* Commit and walk take turns on the one history-buffer read port, except for the queued commits of a thread under a
+  thread flush, which go first.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - holds
+     - flops (estimate)
+     - notes
+   * - input queues
+     - 2 groups of 228 bits per thread
+     - 916
+     - registered ready per thread
+   * - output queue
+     - 2 renamed groups of 277 bits
+     - 556
+     - shared by both threads, in rename order
+   * - map table
+     - 2 threads x 64 entries x 8 bits
+     - 1,024
+     - 12 read ports (two sources and the old destination tag of each uop), bypass from older slots,
+       last-writer-wins write, restore from a checkpoint or the retirement map
+   * - retirement map
+     - 2 x 64 x 8 bits
+     - 1,024
+     - written at commit, read by a thread flush and by recovery from a checkpoint parity error
+   * - snapshot staging
+     - 512 map bits, checkpoint id
+     - 518
+     - written to the checkpoint row the edge after renaming
+   * - history-buffer staging
+     - 128-bit row, row number
+     - 134
+     - written to the history buffer the edge after renaming
+   * - free lists and pick queues
+     - integer 64 + ``INT_RENAME_REGS`` bits, FP 128 bits, 4 tags per class
+     - 392
+     - four banks by tag bits [1:0], each bank gives one tag a cycle to the pick queue of its class, any number of
+       frees per cycle
+   * - ROB row list
+     - 64 rows of about 22 bits
+     - 1,408
+     - free bit, thread, 7-bit sequence number, checkpoint id, squashed bit, integer and FP destination counts
+   * - checkpoint table
+     - 32 x (valid, owner thread, row)
+     - 256
+     - a release or squash counts only for a valid checkpoint of the named thread, once
+   * - allocation
+     - occupancy, cap, headroom and floor per thread and resource, delta per resource
+     - 504
+     - headroom is cap less occupancy, kept registered
+   * - cap controller
+     - epoch counter and length, target, commit counts, move pipeline
+     - 180
+     - see Cap controller
+   * - configuration
+     - request register, two-entry response queue, status, error counters
+     - 230
+     - 64-bit packets, valid/ready both ways
+   * - commit queue, pin registers, walk state
+     -
+     - 110
+     -
+   * - fill pipe
+     - 2 x 600 bits
+     - 1,200
+     - stage 1 along the north edge, stage 2 along the south edge
+
+The counts total about 8,500 flops at ``INT_RENAME_REGS`` = 128. They follow from the field widths and are an estimate
+until synthesis gives the real figure.
+
+Sizes
+~~~~~
+
+* Integer tags cover the 64 architectural integer registers of the two threads plus ``INT_RENAME_REGS`` rename
+  registers, 224 at most. That needs 8 bits, and 7 bits would not do even at 96 (160 tags).
+* FP tags cover 64 architectural plus 64 rename registers, 128 in all, 7 bits. They travel in the same 8-bit fields
+  with bit 7 clear. A map entry is 8 bits for both classes.
+* A thread's map has 64 entries (32 integer, 32 FP), which makes a snapshot 64 x 8 = 512 bits.
+* A ROB row number is 6 bits (64 rows) and a checkpoint id 5 bits (32 checkpoints).
+* A 7-bit sequence number orders the rows of a thread. One thread can hold all 64 rows, and two of its rows are then
+  less than 64 apart. The older one is found from their difference modulo 128.
+* Occupancies, caps, headroom, floors and deltas are 8 bits. The largest pool is 160 integer registers, and a cap may
+  be programmed up to 255.
+* Release counts are 3 bits (0 to 4 per cycle and thread).
+* Commit counts are 16 bits and saturate. An epoch of up to 65,535 cycles can retire four times that many uops, but the
+  target is also 16 bits. A saturated count therefore compares with any target correctly.
+* The controller's multiplier ``k`` runs from 1 to 10 (4 bits), and ``k`` deltas reach 10 x 255 = 2,550 (12 bits).
+  The room above a floor is at most 255, so the product is held to 255 before the room limit without changing the
+  move.
+* Integer banks hold 48 tags each at ``INT_RENAME_REGS`` = 128, and 40 to 56 over the accepted range. FP banks hold 32.
+
+Allocation and caps
+-------------------
+
+The seven resources, their pools and what returns them are listed in *Rename unit interface* (section "Resources and
+caps"). The issue, load and store queue pools are our assumption of the core's queue sizes. Caps are programmable, and
+only the counter widths follow from these pools.
+
+A group allocates all or nothing. It needs headroom for each resource and, for each register class, at least as many
+valid tags in the pick queue as it has destinations of that class. Headroom alone is not enough, because the caps of
+the two threads may add up to more than a pool. The pick queues are refilled every cycle from any bank that has free
+tags, and a bank emptied by architectural mappings cannot block allocation. Allocation reads only registered headroom
+and the pick queues' valid bits. It does not wait on a free-list search or on a pin.
+
+A group carries at most one branch, in any slot. Its snapshot is the map after the branch's slot. It is formed in stage
+R into the staging register and written to the checkpoint row at the next edge. A flush can name only the checkpoint of
+a group that dispatch has already taken, so the snapshot is written before it can be read.
+
+A cap may fall below occupancy, either by a configuration write or by the controller. That thread then waits for
+returns, while the other thread goes on renaming.
+
+Cap controller
+--------------
+
+The controller follows the dynamic delta of *Optimizing QoS and Throughput on 4-Thread SMT Processors* (U. Nezir,
+MSc thesis, Yeditepe University, 2023), section 3.7, "Dynamic resource allocation delta", reduced to two threads. The
+thesis multiplies a base delta by the number of 10% steps by which the high-priority thread misses its quality of
+service, and the low-priority thread gives what it can. We use the priority thread's committed uops per epoch (``c``)
+against the programmed target (``T``) as the measure of service, and the floors as the limit of what the other thread can give. The exact rule is in *Rename unit
+interface* (section "Cap controller").
+
+The arithmetic is pipelined over the four edges between the end of an epoch (edge ``E``) and the cap write, one
+registered step per edge, so no multicycle exception is needed:
+
+#. At ``E`` the running counts move to the last-epoch counts.
+#. At ``E + 1``, ``k`` is registered as one plus the number of ``j`` from 1 to 9 for which ``(10 - j) * T`` is at
+   least ``10 * c``, which equals the rule's ``1 + floor(10 * (T - c) / T)``. Nine compares replace a divider. Each
+   resource's room above the giving thread's floor is registered with it.
+#. At ``E + 2`` each resource's step is registered, ``k`` deltas held to 255 below target, or one delta at or above it.
+#. At ``E + 3`` the move (the step held to the room) and the new caps are registered.
+#. At ``E + 4`` the caps are written. A configuration write of the same cap at this edge wins.
+
+Memories
+--------
+
+Both macros are the kit's 1R1W register files. Every instance sits behind a wrapper, and we write our own simulation
+models with the LEF's pin names, because the shipped models do not match the LEF's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - count
+     - words x bits
+     - size (um)
+     - area (um2)
+   * - ``fakeregfile_32x46``
+     - checkpoint store
+     - 12
+     - 32 x 46
+     - 6.08 x 16.80
+     - 102.14 each, 1,225.73 in all
+   * - ``fakeregfile_64x64``
+     - history buffer
+     - 2
+     - 64 x 64
+     - 8.36 x 28.00
+     - 234.08 each, 468.16 in all
+
+Their Liberty is typical only (218 ps clock to data, 50 ps setup and hold). Sign-off therefore derates them by 10%,
+twice the 5% of the kit's cells, and any figure below that rests on these views is an estimate. Macros have no reset,
+and their rows are valid only through flop state. No row is read in the cycle in which it is written, and the wrappers
+assert this.
+
+Checkpoint row
+~~~~~~~~~~~~~~
+
+A checkpoint id selects the same row in all twelve macros, which give 12 x 46 = 552 bits for the 512 map bits. Map bit
+``i`` is ``8 * e + b`` for bit ``b`` of entry ``e``. The integer entries (map bits 0 to 255) fill words 0 to 5 and the
+FP entries (256 to 511) fill words 6 to 11. Each half of the map then connects to six macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - map bits per word
+     - word bits used
+   * - 0 to 3, 6 to 9
+     - 43
+     - [42:0] map bits in order, [45] parity
+   * - 4, 5, 10, 11
+     - 42
+     - [41:0] map bits in order, [45] parity
+
+Each half holds 4 x 43 + 2 x 42 = 256 bits. Bit 45 of each word is the even parity of its map bits. The other spare
+bits are written as zero and not checked. Error injection of a checkpoint inverts map bit 0, which lies in word 0.
+
+History-buffer row
+~~~~~~~~~~~~~~~~~~
+
+The ROB row number addresses both macros, which give a 128-bit row. Each uop slot takes 23 bits and each macro word
+holds two slots, 92 bits in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of a slot field
+     - content
+   * - [0]
+     - destination valid
+   * - [1]
+     - FP destination
+   * - [6:2]
+     - destination index
+   * - [14:7]
+     - old tag
+   * - [22:15]
+     - new tag
+
+Macro 0 holds slot 0 in bits [22:0] and slot 1 in bits [45:23]. Macro 1 holds slots 2 and 3 the same way. Bit 63 of
+each word is the even parity of bits [45:0], and bits [62:46] are written as zero. Error injection of the history
+buffer inverts the parity bit of macro 0. The destination counts of a row are kept in the ROB row list, and a row with
+bad parity still returns its occupancy.
+
+Clocks, reset, modes and scan
+-----------------------------
+
+* One clock port, ``clk``. The constraints name it ``core_clk`` in mode ``func`` (1.176 ns) and ``scan_clk`` in mode
+  ``shift`` (10 ns). The chip's clock controller selects the shift clock ahead of the block. The two clocks do not
+  reach the block together, and there is no crossing inside it.
+* One balanced tree serves all registers. Registers on port paths must reach their clock within 30 ps of the mean
+  arrival, which keeps the fill bands and the decode and dispatch registers on the same tree.
+* Clock gates are the kit's ICG behind a wrapper, with its test enable on ``scan_enable``. Map and retirement map
+  entries, fill stages, queues and configuration registers are gated. The data and check bits of a fill stage load
+  only on a valid beat, which gates 1,152 flops. Control bits load every cycle.
+* ``rst_n`` is synchronous and active low. It is registered once and buffered to the flops that need a reset value.
+  The ready flops and queue valid bits take ``rst_n`` from the pin instead, so that each ready is low from the first
+  edge that samples reset. The port behaviour during and after reset is specified in *Rename unit interface*
+  (section "Reset"). Fill data bits and the macros are not reset.
+* Full scan with 16 chains of balanced length, about 530 flops each. One load takes about 5.3 us at 100 MHz. Flops
+  are swapped to scan flops after the floorplan, and the chains are stitched by location after the first global
+  placement. The scan flop has only an inverted output, and chains can invert. Mode ``shift`` holds ``scan_enable``
+  at 1.
+
+Floorplan and power
+-------------------
+
+Outline
+~~~~~~~
+
+The outline is twice as wide (east to west) as it is tall. The first estimate is about 50,000 cells in about
+7,000 um2, with each flop counted at the area of its scan flop (SDFHx1, 0.3645 um2, against DFFHQNx1 at 0.2916 um2).
+The macros add 1,693.9 um2 from their LEF sizes (12 x 102.14 + 2 x 234.08). Utilization counts cells and macros over
+the core area.
+
+* At 48%, the core needs (7,000 + 1,693.9) / 0.48 = 18,112 um2.
+* With a width of twice the height, the height is the square root of 18,112 / 2, 95.2 um. The core is about
+  190 x 95 um (18,050 um2, 48.2%).
+* Counting flops at the plain flop's area would understate the design by 0.0729 um2 per flop. For 7,000 flops that is
+  510 um2, which would move 48.2% to 51.0% after the scan swap.
+
+The outline is set from the synthesized netlist on the same rule and is fixed at RTL freeze.
+
+Placement
+~~~~~~~~~
+
+* Data flows from west to east. The input queues and the configuration logic stand at the west edge, the map table and
+  allocation in the middle, and the history buffer, commit and walk logic and the output queue toward the east edge.
+* All signal pins of both macros lie on one vertical edge in M4, which is the west edge in R0. Macros are therefore
+  placed in R0 or MY only, with the pin edge toward the logic that the macro serves.
+* No macro's pin edge faces another macro. The checkpoint macros stand in stacks of two or three (33.6 or 50.4 um
+  tall) beside the map flops, with their pin edges toward the map and channels of at least 8 um for pin access and hold
+  buffers. Between the two fill bands about 90 um of height remains, so a column holds at most five macros (84 um),
+  and the twelve macros need at least three columns.
+* Each column must face map flops, so the map flops stand in two groups. The integer entries (words 0 to 5) have a
+  stack of three on each side, and so have the FP entries (words 6 to 11). The two inner stacks stand back to back.
+  The congestion map of the first floorplan checks the nets that cross them.
+* The two history-buffer macros stand east of the map, between allocation and the commit logic.
+* Stage 1 of the fill pipe takes a band along the north edge and stage 2 a band along the south edge. A stage holds
+  600 scan flops (218.7 um2). A band of 8 rows (2.16 um) over the 190 um width is then 53% filled by flops, which
+  leaves room for the clock gates and buffers.
+* Bit ``i`` of the fill bus enters and leaves at the same x, at an average pitch of 0.32 um. The bus routes on M5 and
+  M7 across the block and over the macros, whose obstructions stop at M4.
+
+Pins
+~~~~
+
+Each group of pins is placed in bit order on its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - share of edge tracks
+   * - west (95 um)
+     - ``clk``, ``rst_n``, ``decode_*``, ``config_*``, ``scan_*``
+     - 400
+     - M4, M6
+     - 10% of M4 and 13% of M6 with 200 on each
+   * - east (95 um)
+     - ``dispatch_*``, ``commit_*``, ``flush_*``, ``release_*``
+     - 336
+     - M4, M6
+     - 8% of M4 and 11% of M6 with 168 on each
+   * - north (190 um)
+     - ``fill_in``
+     - 600
+     - M5, M7
+     - 8% of M5 and 10% of M7 with 300 on each
+   * - south (190 um)
+     - ``fill_out``
+     - 600
+     - M5, M7
+     - 8% of M5 and 10% of M7 with 300 on each
+
+Metal stack
+~~~~~~~~~~~
+
+The derivative's stack ends at M7. A build-time script removes M8, M9 and the vias that reach them (V7, V8, V9) from
+run-time copies of the kit's technology files under ``build/``, and the kit's decks still apply. Signals route from M2
+to M7, and the power grid uses M1, M2 and M5 to M7. The hand-off includes a report that no geometry lies on a removed
+layer.
+
+Power grid
+~~~~~~~~~~
+
+* M1 and M2 rails follow the rows. M5, M6 and M7 straps carry VDD and VSS, and the M5 straps cross the macros' M4
+  supply pins.
+* Over standard cells, M6 and M7 straps take at most 20% of their tracks. Tracks are 0.064 um apart on both layers. A
+  strap of width ``w`` blocks the tracks within its width plus spacing and half a wire on each side, ``(w + 0.096) /
+  0.064`` tracks. A 0.288 um strap blocks 6. A VDD and VSS pair every 4.32 um then takes 12 of 67.5 tracks (17.8%),
+  and the pair pitch must not fall below 3.84 um (20.0%). The share is measured on the routed design and reported with
+  the hand-off.
+* Feed points stand for the package redistribution layer. One is placed where an M7 strap of the net crosses the
+  40 um grid.
+
+The static drop is held to 3% of 0.7 V, 21 mV on each rail, measured from the feed points. The drop above them belongs
+to the chip's own budget. For the IR analysis each checkpoint macro draws 1.2 mW (1.71 mA) and each history-buffer
+macro 2.0 mW (2.86 mA), 18.4 mW or 26.3 mA per rail in all. These macro figures are estimates. The standard cells'
+power comes from the activity of the workload run.
+
+Timing
+------
+
+Setup is signed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and an uncertainty of 35 ps for setup and
+8 ps for hold. A port's budget is the period less the setup uncertainty and the outside delay, counted from the mean
+clock arrival at the port registers. OCV comes out of the budget. Ports without a budget of their own take the tightest
+one given (590 ps in, 640 ps out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside delay (ps)
+     - budget (ps)
+   * - ``decode_*``, ``config_*`` inputs
+     - 470
+     - 1,176 - 35 - 470 = 671
+   * - ``commit_*``, ``flush_*``, ``release_*``, ``dispatch_ready`` and other inputs
+     - 590
+     - 551
+   * - ``decode_ready``
+     - 590
+     - 551
+   * - ``fill_in``, ``fill_out``
+     - 530
+     - 611
+   * - ``dispatch_*``, ``config_*``, ``commit_ready`` and other outputs
+     - 640
+     - 501
+
+The critical loop is stage R: thread pick, 128-to-1 map reads with bypass, the headroom and pick-queue compare,
+allocation, and its fan-out to the map write enables, pick-queue pops, counters and ready flops. It has the whole
+cycle, 1,141 ps after uncertainty. The thread pick must come from registered state where it can, because it sits ahead
+of the map reads.
+
+Macro paths are estimates, since they rest on the typical-only Liberty:
+
+* Derated, a macro gives read data 240 ps after the clock and needs 55 ps of setup.
+* The restore path (checkpoint read, parity check, map write) and the commit path (history-buffer read, tag frees) have
+  1,141 - 240 = 901 ps for their logic and the flop setup.
+* A real macro about 1.4 times slower than typical, as the kit's flops are at SS, would give data after about 305 ps.
+  Macro read paths should keep at least 65 ps of setup slack so that such a macro would still meet.
+* The 55 ps hold requirement on the write pins is met with hold buffers in the channels in front of the pin edges.
+
+At most 32% of the cells may be SLVT, and LVT is unrestricted.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level and top module
+     - ``rename_unit``
+   * - modes
+     - ``func``, ``shift``
+   * - clocks in the constraints
+     - ``core_clk``, ``scan_clk``, both on port ``clk``
+   * - port prefixes
+     - ``decode_``, ``config_``, ``scan_``, ``dispatch_``, ``commit_``, ``flush_``, ``release_``, ``fill_in``,
+       ``fill_out``
+   * - parameter
+     - ``INT_RENAME_REGS`` (default 128, accepted 96 to 160)
+   * - testbench figures of the workload run
+     - ``FIGURE uops_per_cycle``, ``FIGURE rename_latency_cycles``, ``FIGURE restore_latency_cycles``
+   * - testbench runs
+     - ``+test=workload``, ``+test=reset``, ``+test=flush``, ``+test=caps``, ``+test=config``, ``+test=parity``,
+       ``+test=contend``, ``+test=backtoback``, ``+test=bank``
+
+Measured figures
+----------------
+
+The figures below are filled in from the runs named, and the estimates above are then checked against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``INT_RENAME_REGS`` at first synthesis
+     - Entered after the first synthesis.
+   * - cell count at first synthesis
+     - Entered after the first synthesis.
+   * - RTL freeze commit
+     - Entered when the RTL is frozen.
+   * - outline (core width x height, utilization)
+     - Entered when the RTL is frozen, from the synthesized netlist.

@@ -1,0 +1,29 @@
+// Simulation model of the kit's 64 x 64 register file, with the pin names of its LEF.
+module fakeregfile_64x64 (
+  output reg  [63:0] rdata_out,
+  input  wire [5:0]  raddr_in,
+  input  wire        ren_in,
+  input  wire [63:0] wdata_in,
+  input  wire [5:0]  waddr_in,
+  input  wire        wen_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        wclk
+);
+
+  reg [63:0] memory [0:63];
+
+  // READ PORT
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+  // WRITE PORT
+  // A bit is written where its mask bit is 1.
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule

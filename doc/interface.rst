@@ -480,7 +480,8 @@ Where requests meet
    * - commit and walk both waiting for the history-buffer read port
      - they take turns; a thread flush's queued commits go first
    * - configuration write and cap-controller move of the same cap at one edge
-     - the configuration write wins and that move is lost; moves of other caps stand
+     - the configuration write wins and that move is lost; moves of other caps stand; a write between the epoch's
+       end and the move is overwritten by the move (see Cap controller)
    * - a tag freed and the same bank allocating at one edge
      - the freed tag is not handed out before edge ``n + 2``; which tag a group gets is free
    * - flush and commit of one thread at one edge
@@ -636,7 +637,8 @@ Registers
      - 1
      - 0
 
-Commit counts and error counters stop at their largest value. A write to ``0x46`` with bit 0 clear changes nothing.
+Commit counts and error counters stop at their largest value. A write to ``0x46`` with bit 0 clear changes nothing. A
+parity error at the edge of a write that clears the flag leaves it set, and that write's response returns 1.
 
 Cap controller
 --------------
@@ -651,15 +653,20 @@ then compares the priority thread ``p``'s count ``c`` with the target ``T``, and
 * ``c >= T``: for each resource the move is ``min(delta, cap[p] - floor[p])``, or nothing when ``cap[p]`` is at or
   below ``floor[p]``. ``cap[p]`` falls and ``cap[o]`` rises by it.
 
-The new caps are written at the fourth edge after the epoch's last edge. Allocation uses a cap from the edge after it
-is written. The commit counts are those of the commits applied at the edges of that epoch.
+The first epoch starts at edge ``e + 1`` after reset, and an epoch ends at the first edge at which its count of edges
+reaches the current length, so a new length applies at once. The controller takes target, priority thread, enable,
+caps, floors and deltas as they stand before the epoch's last edge ``E``, and the commit counts including the commits
+applied at ``E``. It writes the new caps at edge ``E + 4``, and only the two caps of each resource whose move is not
+zero. A configuration write of such a cap at edges ``E + 1`` to ``E + 3`` is overwritten at ``E + 4``, and one at
+``E + 4`` wins. A rising cap stops at 255 in both cases. Allocation uses a cap from the edge after it is written.
 
 Fill bus
 --------
 
 ``fill_out[599:576]`` equals ``fill_in[599:576]`` as sampled two edges earlier. ``fill_out[575:0]`` equals
 ``fill_in[575:0]`` of the latest valid beat (``fill_in[576]`` high) sampled two or more edges earlier, since the data
-and check bits load only on a valid beat. The unit neither reads nor checks the bus.
+and check bits load only on a valid beat. Beats sampled at edges ``r`` to ``e`` of a reset never reach ``fill_out``.
+The unit neither reads nor checks the bus.
 
 Reset
 -----

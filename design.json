@@ -24,7 +24,9 @@
   "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "rename_unit_tb", "files": ["tb/rename_model.sv", "tb/rename_unit_tb.sv"], "inc": [], "data": [],
-            "seconds": 40, "plusargs": ["+test=workload"]},
+            "seconds": 40, "plusargs": ["+test=workload", "+test=reset", "+test=flush", "+test=caps", "+test=config", "+test=parity",
+                         "+test=contention", "+test=back_to_back", "+test=bank", "+test=random +seed=1",
+                         "+test=random +seed=2", "+test=random +seed=3"]},
   "spec": "doc/interface.rst",
   "model": "tb/rename_model.sv",
   "macros": ["fakeregfile_32x46", "fakeregfile_64x64"],

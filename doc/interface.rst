@@ -327,7 +327,8 @@ at all. A head can be renamed when all of these hold:
 * a ROB row is free, and a checkpoint is free when the group holds a branch.
 
 When both heads can be renamed the threads take turns, starting with thread 0 after reset. When one can, it is taken.
-A thread that cannot be renamed never stops the other.
+After every group renamed the other thread has the first claim. A thread that cannot be renamed never stops the
+other.
 
 A renamed group of thread ``t`` gets:
 
@@ -435,10 +436,13 @@ Branch flush (``flush_kind`` 0). ``flush_checkpoint`` must name a checkpoint of 
 already taken, and ``flush_rob_row`` that group's row. A branch flush whose checkpoint is not valid and owned by the
 thread at edge ``f`` is ignored.
 
-* Groups of the thread that are still in its input queue or in the output queue at edge ``f`` are dropped, and none of
-  them is offered after edge ``f``. A group of the thread taken at dispatch at or before edge ``f`` was taken by the
+* Groups of the thread taken from decode at or before edge ``f`` and not yet taken at dispatch are dropped, and none
+  of them is offered after edge ``f``. A group of the thread taken at dispatch at or before edge ``f`` was taken by the
   core, and ``dispatch_valid`` is low in the cycle after edge ``f`` if the head of the output queue belongs to the
   thread. Groups taken from decode after edge ``f`` are kept and renamed on the restored map.
+* The dropped groups leave the input and output queues at edge ``f + 1``. ``decode_ready[t]`` follows its usual rule
+  at edge ``f``, so it can be low in the cycle after ``f``, and it is high from edge ``f + 1``. The rename stage sees the
+  output-queue entries of dropped groups as free from edge ``f + 1``.
 * A dropped group that was renamed returns its issue, load and store entries at once (by edge ``f + 2``).
 * Every ROB row of the thread renamed after the branch's row is squashed, and so is every checkpoint of the thread
   taken after the branch's. The named checkpoint is freed too.
@@ -448,8 +452,9 @@ thread at edge ``f`` is ignored.
 
 Thread flush (``flush_kind`` 1). Every group of the thread not yet taken at dispatch is dropped as above, every ROB row
 and checkpoint of the thread is squashed, except rows whose commits were taken at or before edge ``f``, which complete
-as commits first. The map is then loaded from the retirement map, and a waiting group of the thread is offered from
-edge ``f + 4`` at the latest.
+as commits first. Renaming of the thread stops at edge ``f + 1``. The map is then loaded from the retirement map, and
+a waiting group of the thread is offered from edge ``f + 2`` when no commit of the thread is queued or being read, and
+from edge ``f + 4`` at the latest.
 
 Squashed rows are walked. Each walk step reads one squashed row's history-buffer entry and, one edge later, frees the
 new tag of every valid slot with a valid destination, lowers the integer, FP and ROB occupancy and frees the row. Rows
@@ -511,6 +516,7 @@ the retirement map, which by then equals the snapshot. A commit or walk step tha
 parity frees no tag and writes no retirement map entry, but frees the row and lowers the occupancy by the row's
 destination counts, which the unit keeps apart from the history buffer. Its tags are lost to the free lists.
 
+A commit whose entry fails parity still adds its retired slots, taken from ``commit_mask``, to the commit count.
 Each error sets the parity error flag in the status register, which drives ``config_parity_error``, and counts in its
 error counter. A later flush of the thread that is held cancels the hold and restores as usual.
 

@@ -1,0 +1,1296 @@
+// Self-checking top-level testbench of rename_unit, one test per +test= run.
+`timescale 1ns/1ps
+
+module rename_unit_tb;
+
+  import rename_model_pkg::*;
+
+  localparam int MAX_STATES = 256;
+  localparam int STALL_LIMIT = 400;
+  localparam int MAX_CYCLES = 20000;
+
+  // CLOCK
+  real  period_ns;
+  logic clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DUT PORTS
+  logic         rst_n;
+  logic         decode_valid;
+  logic         decode_thread;
+  logic [1:0]   decode_ready;
+  logic [3:0]   decode_uop_valid;
+  logic [7:0]   decode_src_valid;
+  logic [7:0]   decode_src_fp;
+  logic [39:0]  decode_src_index;
+  logic [3:0]   decode_dst_valid;
+  logic [3:0]   decode_dst_fp;
+  logic [19:0]  decode_dst_index;
+  logic [3:0]   decode_branch;
+  logic [3:0]   decode_load;
+  logic [3:0]   decode_store;
+  logic [127:0] decode_control;
+  logic         config_req_valid;
+  logic [63:0]  config_req_data;
+  logic         config_req_ready;
+  logic         config_resp_valid;
+  logic [63:0]  config_resp_data;
+  logic         config_resp_ready;
+  logic         config_parity_error;
+  logic         scan_enable;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         dispatch_valid;
+  logic         dispatch_ready;
+  logic         dispatch_thread;
+  logic [5:0]   dispatch_rob_row;
+  logic         dispatch_checkpoint_valid;
+  logic [4:0]   dispatch_checkpoint;
+  logic [3:0]   dispatch_uop_valid;
+  logic [7:0]   dispatch_src_valid;
+  logic [7:0]   dispatch_src_fp;
+  logic [63:0]  dispatch_src_tag;
+  logic [3:0]   dispatch_dst_valid;
+  logic [3:0]   dispatch_dst_fp;
+  logic [31:0]  dispatch_dst_tag;
+  logic [3:0]   dispatch_branch;
+  logic [3:0]   dispatch_load;
+  logic [3:0]   dispatch_store;
+  logic [127:0] dispatch_control;
+  logic         commit_valid;
+  logic         commit_thread;
+  logic [5:0]   commit_rob_row;
+  logic [3:0]   commit_mask;
+  logic         commit_ready;
+  logic         flush_valid;
+  logic         flush_thread;
+  logic         flush_kind;
+  logic [4:0]   flush_checkpoint;
+  logic [5:0]   flush_rob_row;
+  logic [5:0]   release_issue;
+  logic [5:0]   release_load;
+  logic [5:0]   release_store;
+  logic [1:0]   release_checkpoint_valid;
+  logic [9:0]   release_checkpoint;
+  logic [599:0] fill_in;
+  logic [599:0] fill_out;
+
+  rename_unit dut (
+    .clk                       (clk),
+    .rst_n                     (rst_n),
+    .decode_valid              (decode_valid),
+    .decode_thread             (decode_thread),
+    .decode_ready              (decode_ready),
+    .decode_uop_valid          (decode_uop_valid),
+    .decode_src_valid          (decode_src_valid),
+    .decode_src_fp             (decode_src_fp),
+    .decode_src_index          (decode_src_index),
+    .decode_dst_valid          (decode_dst_valid),
+    .decode_dst_fp             (decode_dst_fp),
+    .decode_dst_index          (decode_dst_index),
+    .decode_branch             (decode_branch),
+    .decode_load               (decode_load),
+    .decode_store              (decode_store),
+    .decode_control            (decode_control),
+    .config_req_valid          (config_req_valid),
+    .config_req_data           (config_req_data),
+    .config_req_ready          (config_req_ready),
+    .config_resp_valid         (config_resp_valid),
+    .config_resp_data          (config_resp_data),
+    .config_resp_ready         (config_resp_ready),
+    .config_parity_error       (config_parity_error),
+    .scan_enable               (scan_enable),
+    .scan_in                   (scan_in),
+    .scan_out                  (scan_out),
+    .dispatch_valid            (dispatch_valid),
+    .dispatch_ready            (dispatch_ready),
+    .dispatch_thread           (dispatch_thread),
+    .dispatch_rob_row          (dispatch_rob_row),
+    .dispatch_checkpoint_valid (dispatch_checkpoint_valid),
+    .dispatch_checkpoint       (dispatch_checkpoint),
+    .dispatch_uop_valid        (dispatch_uop_valid),
+    .dispatch_src_valid        (dispatch_src_valid),
+    .dispatch_src_fp           (dispatch_src_fp),
+    .dispatch_src_tag          (dispatch_src_tag),
+    .dispatch_dst_valid        (dispatch_dst_valid),
+    .dispatch_dst_fp           (dispatch_dst_fp),
+    .dispatch_dst_tag          (dispatch_dst_tag),
+    .dispatch_branch           (dispatch_branch),
+    .dispatch_load             (dispatch_load),
+    .dispatch_store            (dispatch_store),
+    .dispatch_control          (dispatch_control),
+    .commit_valid              (commit_valid),
+    .commit_thread             (commit_thread),
+    .commit_rob_row            (commit_rob_row),
+    .commit_mask               (commit_mask),
+    .commit_ready              (commit_ready),
+    .flush_valid               (flush_valid),
+    .flush_thread              (flush_thread),
+    .flush_kind                (flush_kind),
+    .flush_checkpoint          (flush_checkpoint),
+    .flush_rob_row             (flush_rob_row),
+    .release_issue             (release_issue),
+    .release_load              (release_load),
+    .release_store             (release_store),
+    .release_checkpoint_valid  (release_checkpoint_valid),
+    .release_checkpoint        (release_checkpoint),
+    .fill_in                   (fill_in),
+    .fill_out                  (fill_out)
+  );
+
+  // STIMULUS SETTINGS
+  string test_name;
+  int    seed;
+  bit    decode_on [2];
+  int    decode_percent;
+  int    uop_percent;
+  int    dst_percent;
+  int    fp_percent;
+  int    src_percent;
+  int    branch_percent;
+  int    memory_percent;
+  bit    full_groups;
+  bit    bank_drain;
+  int    dispatch_percent;
+  bit    commit_on;
+  int    commit_delay;
+  int    release_percent;
+  int    resolve_delay;
+  int    mispredict_percent;
+  int    thread_flush_per_mille;
+  int    resp_ready_percent;
+  bit    fill_on;
+  int    reset_cycles_left;
+  bit    release_beyond;
+  bit    trace_on;
+  int    cycles_out_of_reset;
+  bit    first_after_reset;
+  int    after_reset_transfers;
+  bit    overflow_noted;
+  int    states_peak;
+  bit    release_beside_flush;
+  int    stale_release [2][$];
+
+  // BENCH STATE
+  int    cycle;
+  int    errors;
+  int    next_gid;
+  event  cycle_done;
+  rename_model states [$];
+  rename_model first_state;
+  port_sample_t sample;
+
+  typedef struct {
+    int         gid;
+    int         row;
+    int         ckpt;
+    int         branch_slot;
+    logic [3:0] uop_valid;
+    int         taken_cycle;
+    int         state;              // 0 unresolved, 1 resolved, 2 flushed at its branch
+    int         state_cycle;
+  } taken_t;
+
+  taken_t taken [2][$];
+  int    outstanding [2][3];
+  longint config_requests [$];
+  int    zero_checks [$];
+  int    forced_flush_kind;
+  int    forced_flush_thread;
+  int    probe_gid;
+  int    probe_flush_edge;
+  int    probe_thread;
+  int    probe_pending;
+  int    restore_worst;
+  int    restore_count;
+  int    last_progress;
+  int    dispatch_edge [int];
+  int    decode_edge [int];
+  int    window_start;
+  int    window_end;
+  int    window_uops;
+  int    window_groups [2];
+  int    latency_worst;
+  int    latency_count;
+  int    back_to_back_misses;
+  bit    back_to_back_check;
+  int    bank_target;
+  int    latest_tag [2][64];
+  int    drain_zero_checks;
+
+  function automatic int chance(int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  function automatic void report_error(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // GROUP GENERATION
+  function automatic decode_group_t make_group(int thread);
+    decode_group_t g;
+    int branch_slot;
+    int index;
+    g.thread = thread;
+    for (int s = 0; s < 4; s++) begin
+      g.uop_valid[s] = full_groups ? 1'b1 : chance(uop_percent);
+      g.dst_valid[s] = chance(dst_percent);
+      g.dst_fp[s] = chance(fp_percent);
+      g.dst_index[5 * s +: 5] = $urandom;
+      g.load[s] = chance(memory_percent);
+      g.store[s] = !g.load[s] && chance(memory_percent);
+      g.branch[s] = !g.uop_valid[s] && chance(20);
+      g.control[32 * s +: 32] = $urandom;
+      for (int n = 0; n < 2; n++) begin
+        g.src_valid[2 * s + n] = chance(src_percent);
+        g.src_fp[2 * s + n] = chance(fp_percent);
+        g.src_index[5 * (2 * s + n) +: 5] = (chance(50) && s > 0) ? g.dst_index[5 * ($urandom % s) +: 5] : $urandom;
+      end
+    end
+    if (chance(branch_percent)) begin
+      branch_slot = $urandom % 4;
+      if (g.uop_valid[branch_slot])
+        g.branch[branch_slot] = 1'b1;
+    end
+    if (bank_drain) begin
+      for (int s = 0; s < 4; s++) begin
+        g.uop_valid[s] = 1'b1;
+        g.dst_valid[s] = 1'b1;
+        g.dst_fp[s] = 1'b0;
+        g.branch[s] = 1'b0;
+        index = $urandom % 32;
+        for (int tries = 0; tries < 32 && latest_tag[thread][index] % 4 == bank_target; tries++)
+          index = (index + 1) % 32;
+        g.dst_index[5 * s +: 5] = index;
+      end
+    end
+    return g;
+  endfunction
+
+  function automatic void drive_group(decode_group_t g);
+    decode_thread = g.thread;
+    decode_uop_valid = g.uop_valid;
+    decode_src_valid = g.src_valid;
+    decode_src_fp = g.src_fp;
+    decode_src_index = g.src_index;
+    decode_dst_valid = g.dst_valid;
+    decode_dst_fp = g.dst_fp;
+    decode_dst_index = g.dst_index;
+    decode_branch = g.branch;
+    decode_load = g.load;
+    decode_store = g.store;
+    decode_control = g.control;
+  endfunction
+
+  function automatic decode_group_t driven_group();
+    decode_group_t g;
+    g.thread = decode_thread;
+    g.uop_valid = decode_uop_valid;
+    g.src_valid = decode_src_valid;
+    g.src_fp = decode_src_fp;
+    g.src_index = decode_src_index;
+    g.dst_valid = decode_dst_valid;
+    g.dst_fp = decode_dst_fp;
+    g.dst_index = decode_dst_index;
+    g.branch = decode_branch;
+    g.load = decode_load;
+    g.store = decode_store;
+    g.control = decode_control;
+    return g;
+  endfunction
+
+  // SAMPLING
+  function automatic void sample_ports();
+    sample.rst_n = rst_n;
+    sample.decode_valid = decode_valid;
+    sample.decode_thread = decode_thread;
+    sample.decode_ready = decode_ready;
+    sample.decode_uop_valid = decode_uop_valid;
+    sample.decode_src_valid = decode_src_valid;
+    sample.decode_src_fp = decode_src_fp;
+    sample.decode_src_index = decode_src_index;
+    sample.decode_dst_valid = decode_dst_valid;
+    sample.decode_dst_fp = decode_dst_fp;
+    sample.decode_dst_index = decode_dst_index;
+    sample.decode_branch = decode_branch;
+    sample.decode_load = decode_load;
+    sample.decode_store = decode_store;
+    sample.decode_control = decode_control;
+    sample.config_req_valid = config_req_valid;
+    sample.config_req_data = config_req_data;
+    sample.config_req_ready = config_req_ready;
+    sample.config_resp_valid = config_resp_valid;
+    sample.config_resp_data = config_resp_data;
+    sample.config_resp_ready = config_resp_ready;
+    sample.config_parity_error = config_parity_error;
+    sample.dispatch_valid = dispatch_valid;
+    sample.dispatch_ready = dispatch_ready;
+    sample.dispatch_thread = dispatch_thread;
+    sample.dispatch_rob_row = dispatch_rob_row;
+    sample.dispatch_checkpoint_valid = dispatch_checkpoint_valid;
+    sample.dispatch_checkpoint = dispatch_checkpoint;
+    sample.dispatch_uop_valid = dispatch_uop_valid;
+    sample.dispatch_src_valid = dispatch_src_valid;
+    sample.dispatch_src_fp = dispatch_src_fp;
+    sample.dispatch_src_tag = dispatch_src_tag;
+    sample.dispatch_dst_valid = dispatch_dst_valid;
+    sample.dispatch_dst_fp = dispatch_dst_fp;
+    sample.dispatch_dst_tag = dispatch_dst_tag;
+    sample.dispatch_branch = dispatch_branch;
+    sample.dispatch_load = dispatch_load;
+    sample.dispatch_store = dispatch_store;
+    sample.dispatch_control = dispatch_control;
+    sample.commit_valid = commit_valid;
+    sample.commit_thread = commit_thread;
+    sample.commit_rob_row = commit_rob_row;
+    sample.commit_mask = commit_mask;
+    sample.commit_ready = commit_ready;
+    sample.flush_valid = flush_valid;
+    sample.flush_thread = flush_thread;
+    sample.flush_kind = flush_kind;
+    sample.flush_checkpoint = flush_checkpoint;
+    sample.flush_rob_row = flush_rob_row;
+    sample.release_issue = release_issue;
+    sample.release_load = release_load;
+    sample.release_store = release_store;
+    sample.release_checkpoint_valid = release_checkpoint_valid;
+    sample.release_checkpoint = release_checkpoint;
+    sample.fill_in = fill_in;
+    sample.fill_out = fill_out;
+    sample.decode_gid = -1;
+  endfunction
+
+  // MODEL STATES
+  function automatic bit check_states();
+    rename_model alive [$];
+    string first;
+    first = "";
+    foreach (states[i])
+      if (states[i].check(sample))
+        alive.push_back(states[i]);
+      else if (first == "")
+        first = states[i].message;
+    if (alive.size() == 0) begin
+      report_error($sformatf("mismatch against the model: %s", first));
+      return 0;
+    end
+    states = alive;
+    return 1;
+  endfunction
+
+  function automatic void step_states();
+    rename_model next [$];
+    rename_model kept [$];
+    int seen [$];
+    int key;
+    bit duplicate;
+    foreach (states[i])
+      states[i].step(sample, next);
+    foreach (next[i]) begin
+      key = next[i].signature();
+      duplicate = 0;
+      foreach (seen[j])
+        if (seen[j] == key)
+          duplicate = 1;
+      if (!duplicate && kept.size() < MAX_STATES) begin
+        seen.push_back(key);
+        kept.push_back(next[i]);
+      end
+    end
+    if (next.size() > MAX_STATES && !overflow_noted) begin
+      $display("cycle %0d: note: %0d model states, kept %0d", cycle, next.size(), kept.size());
+      overflow_noted = 1;
+    end
+    states = kept;
+    if (states.size() > states_peak)
+      states_peak = states.size();
+  endfunction
+
+  // CORE SIDE
+  function automatic void record_dispatch();
+    taken_t entry;
+    decode_group_t d;
+    int t;
+    entry.gid = states[0].output_queue[0];
+    d = group_table[entry.gid % GROUP_RING];
+    t = d.thread;
+    entry.row = dispatch_rob_row;
+    entry.ckpt = dispatch_checkpoint_valid ? int'(dispatch_checkpoint) : -1;
+    entry.branch_slot = -1;
+    for (int s = 3; s >= 0; s--)
+      if (d.uop_valid[s] && d.branch[s])
+        entry.branch_slot = s;
+    entry.uop_valid = d.uop_valid;
+    entry.taken_cycle = cycle;
+    entry.state = 0;
+    entry.state_cycle = 0;
+    taken[t].push_back(entry);
+    for (int s = 0; s < 4; s++)
+      if (d.uop_valid[s]) begin
+        outstanding[t][0]++;
+        if (d.load[s]) outstanding[t][1]++;
+        if (d.store[s]) outstanding[t][2]++;
+        if (d.dst_valid[s] && !d.dst_fp[s])
+          latest_tag[t][d.dst_index[5 * s +: 5]] = dispatch_dst_tag[8 * s +: 8];
+      end
+    dispatch_edge[entry.gid] = cycle;
+    if (decode_edge.exists(entry.gid) && cycle >= window_start && cycle < window_end) begin
+      window_uops += count_ones4(d.uop_valid);
+      window_groups[t]++;
+      if (cycle - decode_edge[entry.gid] > latency_worst)
+        latency_worst = cycle - decode_edge[entry.gid];
+      latency_count++;
+    end
+    last_progress = cycle;
+  endfunction
+
+  function automatic void apply_branch_flush(int t, int index);
+    taken[t][index].state = 2;
+    taken[t][index].state_cycle = cycle;
+    for (int i = index + 1; i < taken[t].size(); i++)
+      if (release_beside_flush && taken[t][i].ckpt >= 0 && taken[t][i].state == 0) begin
+        if (!release_checkpoint_valid[t]) begin
+          release_checkpoint_valid[t] = 1'b1;
+          release_checkpoint[5 * t +: 5] = taken[t][i].ckpt;
+        end else
+          stale_release[t].push_back(taken[t][i].ckpt);
+      end
+    while (taken[t].size() > index + 1)
+      void'(taken[t].pop_back());
+  endfunction
+
+  function automatic void clear_core();
+    for (int t = 0; t < 2; t++) begin
+      taken[t].delete();
+      for (int k = 0; k < 3; k++)
+        outstanding[t][k] = 0;
+    end
+    config_requests.delete();
+    zero_checks.delete();
+    stale_release[0].delete();
+    stale_release[1].delete();
+    probe_pending = 0;
+  endfunction
+
+  // ONE CYCLE OF STIMULUS, DRIVEN AT THE FALLING EDGE
+  function automatic void drive_cycle();
+    decode_group_t g;
+    int t;
+    int pick;
+    int flush_done;
+    int amount;
+    bit thread_flushed [2];
+
+    // dispatch is taken ahead of any flush in this cycle
+    dispatch_ready = chance(dispatch_percent);
+    if (dispatch_valid === 1'b1 && dispatch_ready && states.size() > 0 && states[0].output_queue.size() > 0)
+      record_dispatch();
+
+    // reset
+    if (reset_cycles_left > 0) begin
+      rst_n = 1'b0;
+      reset_cycles_left--;
+      cycles_out_of_reset = 0;
+    end else begin
+      rst_n = 1'b1;
+      cycles_out_of_reset++;
+    end
+    first_after_reset = cycles_out_of_reset == 2;
+
+    // flush and branch resolution
+    flush_valid = 1'b0;
+    flush_thread = $urandom;
+    flush_kind = $urandom;
+    flush_checkpoint = $urandom;
+    flush_rob_row = $urandom;
+    release_checkpoint_valid = 2'b00;
+    release_checkpoint = $urandom;
+    thread_flushed[0] = 0;
+    thread_flushed[1] = 0;
+    flush_done = 0;
+    if (forced_flush_kind >= 0) begin
+      t = forced_flush_thread;
+      if (forced_flush_kind == 1) begin
+        flush_done = 1;
+      end else begin
+        for (int i = 0; i < taken[t].size() && !flush_done; i++)
+          if (taken[t][i].ckpt >= 0 && taken[t][i].state == 0) begin
+            flush_kind = 1'b0;
+            flush_checkpoint = taken[t][i].ckpt;
+            flush_rob_row = taken[t][i].row;
+            apply_branch_flush(t, i);
+            flush_done = 2;
+          end
+      end
+      if (flush_done == 1) begin
+        flush_kind = 1'b1;
+        taken[t].delete();
+      end
+      if (flush_done) begin
+        flush_valid = 1'b1;
+        flush_thread = t;
+        thread_flushed[t] = 1;
+        forced_flush_kind = -1;
+        probe_pending = 1;
+        probe_thread = t;
+        probe_flush_edge = cycle;
+      end
+    end
+    for (t = 0; t < 2; t++)
+      for (int i = 0; i < taken[t].size(); i++)
+        if (taken[t][i].ckpt >= 0 && taken[t][i].state == 0 && cycle - taken[t][i].taken_cycle >= resolve_delay &&
+            !thread_flushed[t]) begin
+          if (!flush_valid && chance(mispredict_percent)) begin
+            flush_valid = 1'b1;
+            flush_thread = t;
+            flush_kind = 1'b0;
+            flush_checkpoint = taken[t][i].ckpt;
+            flush_rob_row = taken[t][i].row;
+            thread_flushed[t] = 1;
+            apply_branch_flush(t, i);
+          end else if (!release_checkpoint_valid[t] && !thread_flushed[t]) begin
+            release_checkpoint_valid[t] = 1'b1;
+            release_checkpoint[5 * t +: 5] = taken[t][i].ckpt;
+            taken[t][i].state = 1;
+            taken[t][i].state_cycle = cycle;
+          end
+          break;
+        end
+    for (t = 0; t < 2; t++)
+      if (stale_release[t].size() > 0 && !thread_flushed[t] && !release_checkpoint_valid[t]) begin
+        release_checkpoint_valid[t] = 1'b1;
+        release_checkpoint[5 * t +: 5] = stale_release[t].pop_front();
+        stale_release[t].delete();
+      end
+    if (first_after_reset && !flush_valid) begin
+      t = $urandom % 2;
+      flush_valid = 1'b1;
+      flush_thread = t;
+      flush_kind = 1'b1;
+      thread_flushed[t] = 1;
+      taken[t].delete();
+    end
+    if (!flush_valid && ($urandom % 1000) < thread_flush_per_mille) begin
+      t = $urandom % 2;
+      flush_valid = 1'b1;
+      flush_thread = t;
+      flush_kind = 1'b1;
+      thread_flushed[t] = 1;
+      taken[t].delete();
+    end
+
+    // releases of issue, load and store entries
+    for (t = 0; t < 2; t++)
+      for (int k = 0; k < 3; k++) begin
+        if (release_percent >= 100) amount = 4;
+        else amount = chance(release_percent) ? $urandom % 5 : 0;
+        if (amount > outstanding[t][k] && !release_beyond && !first_after_reset) amount = outstanding[t][k];
+        if (k == 0) release_issue[3 * t +: 3] = amount;
+        if (k == 1) release_load[3 * t +: 3] = amount;
+        if (k == 2) release_store[3 * t +: 3] = amount;
+        outstanding[t][k] = outstanding[t][k] > amount ? outstanding[t][k] - amount : 0;
+      end
+
+    // commit
+    commit_valid = 1'b0;
+    commit_thread = $urandom;
+    commit_rob_row = $urandom;
+    commit_mask = $urandom;
+    if (commit_on)
+      for (int k = 0; k < 2 && !commit_valid; k++) begin
+        t = (cycle + k) % 2;
+        if (taken[t].size() > 0 && cycle - taken[t][0].taken_cycle >= commit_delay &&
+            (taken[t][0].ckpt < 0 || (taken[t][0].state != 0 && taken[t][0].state_cycle < cycle))) begin
+          commit_valid = 1'b1;
+          commit_thread = t;
+          commit_rob_row = taken[t][0].row;
+          commit_mask = taken[t][0].uop_valid;
+          if (taken[t][0].state == 2)
+            commit_mask = taken[t][0].uop_valid & 4'((1 << (taken[t][0].branch_slot + 1)) - 1);
+        end
+      end
+
+    // decode
+    decode_valid = 1'b0;
+    g = make_group($urandom % 2);
+    if (probe_pending == 2 && decode_on[probe_thread] && !thread_flushed[probe_thread]) begin
+      g = make_group(probe_thread);
+      decode_valid = 1'b1;
+    end else begin
+      pick = (cycle % 2 == 0) ? 0 : 1;
+      if (!decode_on[pick] || decode_ready[pick] !== 1'b1 || thread_flushed[pick]) pick = 1 - pick;
+      if ((decode_on[pick] && chance(decode_percent) || first_after_reset) && !thread_flushed[pick]) begin
+        g = make_group(pick);
+        decode_valid = 1'b1;
+      end
+    end
+    drive_group(g);
+
+    // configuration, fill and scan
+    config_req_valid = config_requests.size() > 0;
+    config_req_data = config_requests.size() > 0 ? config_requests[0] : {$urandom, $urandom};
+    config_resp_ready = chance(resp_ready_percent);
+    for (int w = 0; w < 600; w += 32)
+      fill_in[w +: 32] = fill_on ? $urandom : 32'd0;
+    if (!fill_on) fill_in[576] = 1'b0;
+    if (first_after_reset) begin
+      fill_in[576] = 1'b1;
+      dispatch_ready = 1'b1;
+      config_resp_ready = 1'b1;
+      if (config_requests.size() == 0) begin
+        config_req_valid = 1'b1;
+        config_req_data = {1'b0, 7'd0, 8'h2A, 48'd0};
+        config_requests.push_back(config_req_data);
+        zero_checks.push_back(0);
+      end
+    end
+    scan_enable = 1'b0;
+    scan_in = $urandom;
+  endfunction
+
+  // Bookkeeping of the transfers that the edge after this point will make.
+  function automatic void note_transfers();
+    int t;
+    if (rst_n !== 1'b1) begin
+      clear_core();
+      return;
+    end
+    if (probe_pending == 2 && decode_valid && decode_thread == probe_thread && decode_ready[probe_thread] === 1'b1) begin
+      probe_gid = next_gid;
+      probe_pending = 3;
+    end else if (probe_pending == 2)
+      probe_pending = 0;
+    if (probe_pending == 1)
+      probe_pending = 2;
+    if (first_after_reset)
+      after_reset_transfers += (decode_valid && decode_ready[decode_thread] === 1'b1) +
+                               (config_req_valid && config_req_ready === 1'b1) + flush_valid + fill_in[576];
+    if (decode_valid && decode_ready[decode_thread] === 1'b1) begin
+      group_table[next_gid % GROUP_RING] = driven_group();
+      sample.decode_gid = next_gid;
+      decode_edge[next_gid] = cycle;
+      next_gid++;
+      last_progress = cycle;
+    end
+    if (commit_valid && commit_ready === 1'b1) begin
+      t = commit_thread;
+      void'(taken[t].pop_front());
+      last_progress = cycle;
+    end
+    if (config_req_valid && config_req_ready === 1'b1) begin
+      void'(config_requests.pop_front());
+      last_progress = cycle;
+    end
+    if (config_resp_valid === 1'b1 && config_resp_ready) begin
+      if (zero_checks.size() > 0) begin
+        if (zero_checks[0] && config_resp_data[47:0] !== 48'd0)
+          report_error($sformatf("drain: register %02h reads %0d after the drain, expected zero",
+                                 config_resp_data[55:48], config_resp_data[47:0]));
+        else if (zero_checks[0])
+          drain_zero_checks++;
+        void'(zero_checks.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void measure_probe();
+    if (probe_pending == 3 && dispatch_valid === 1'b1 && states.size() > 0 && states[0].output_queue.size() > 0 &&
+        states[0].output_queue[0] == probe_gid) begin
+      if (cycle - 1 - probe_flush_edge > restore_worst)
+        restore_worst = cycle - 1 - probe_flush_edge;
+      restore_count++;
+      probe_pending = 0;
+    end
+  endfunction
+
+  // MAIN LOOP
+  initial begin
+    cycle = 0;
+    errors = 0;
+    next_gid = 0;
+    forced_flush_kind = -1;
+    probe_pending = 0;
+    restore_worst = 0;
+    restore_count = 0;
+    latency_worst = 0;
+    latency_count = 0;
+    window_start = 1 << 30;
+    window_end = 1 << 30;
+    window_uops = 0;
+    window_groups[0] = 0;
+    window_groups[1] = 0;
+    back_to_back_misses = 0;
+    back_to_back_check = 0;
+    drain_zero_checks = 0;
+    bank_target = 0;
+    for (int t = 0; t < 2; t++)
+      for (int e = 0; e < 64; e++)
+        latest_tag[t][e] = 32 * t + (e % 32);
+    first_state = new();
+    states.push_back(first_state);
+    clear_core();
+    rst_n = 1'b0;
+    reset_cycles_left = 0;
+    forever begin
+      @(negedge clk);
+      cycle++;
+      sample_ports();
+      if (!check_states())
+        finish_run();
+      measure_probe();
+      if (back_to_back_check && cycle >= window_start && cycle < window_end && !(dispatch_valid === 1'b1))
+        back_to_back_misses++;
+      drive_cycle();
+      sample_ports();
+      if (trace_on)
+        trace_cycle();
+      note_transfers();
+      step_states();
+      if (cycle > MAX_CYCLES) begin
+        report_error("watchdog: the run did not end");
+        finish_run();
+      end
+      if (cycle - last_progress > STALL_LIMIT && !quiet_now()) begin
+        report_error($sformatf("no progress for %0d cycles with work outstanding", STALL_LIMIT));
+        finish_run();
+      end
+      ->cycle_done;
+    end
+  end
+
+  function automatic void trace_cycle();
+    $display("T %0d rst %b | dec %b t%0d rdy %b | disp %b/%b t%0d row %0d | com %b/%b t%0d row %0d m %b | fl %b t%0d k%0d c%0d | rel %b | cfg %b%b %h | states %0d in %0d/%0d out %0d hold %0d/%0d %0d/%0d",
+             cycle, rst_n, decode_valid, decode_thread, decode_ready, dispatch_valid, dispatch_ready, dispatch_thread,
+             dispatch_rob_row, commit_valid, commit_ready, commit_thread, commit_rob_row, commit_mask, flush_valid,
+             flush_thread, flush_kind, flush_checkpoint, release_checkpoint_valid, config_req_valid, config_req_ready, config_req_data[63:48], states.size(),
+             states[0].input_queue[0].size(), states[0].input_queue[1].size(), states[0].output_queue.size(),
+             states[0].hold_min[0], states[0].hold_max[0], states[0].hold_min[1], states[0].hold_max[1]);
+  endfunction
+
+  function automatic bit quiet_now();
+    return states[0].quiet() && taken[0].size() == 0 && taken[1].size() == 0;
+  endfunction
+
+  // TEST SEQUENCES
+  task automatic apply_reset(int cycles);
+    reset_cycles_left = cycles;
+    wait_cycles(cycles + 1);
+  endtask
+
+  task automatic config_write(int address, longint data);
+    config_requests.push_back({1'b1, 7'd0, 8'(address), 48'(data)});
+    zero_checks.push_back(0);
+  endtask
+
+  task automatic config_read(int address, bit expect_zero = 0);
+    config_requests.push_back({1'b0, 7'd0, 8'(address), 48'd0});
+    zero_checks.push_back(expect_zero);
+  endtask
+
+  task automatic wait_config();
+    int limit;
+    limit = 0;
+    while ((config_requests.size() > 0 || zero_checks.size() > 0) && limit < 2000) begin
+      wait_cycles(1);
+      limit++;
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic set_caps(int value);
+    for (int t = 0; t < 2; t++)
+      for (int r = 0; r < 7; r++)
+        config_write(8 * t + r, value);
+    wait_config();
+  endtask
+
+  task automatic drain();
+    int limit;
+    decode_on[0] = 0;
+    decode_on[1] = 0;
+    commit_on = 1;
+    dispatch_percent = 100;
+    release_percent = 100;
+    limit = 0;
+    while ((!quiet_now() || outstanding[0][0] + outstanding[0][1] + outstanding[0][2] +
+            outstanding[1][0] + outstanding[1][1] + outstanding[1][2] > 0) && limit < 3000) begin
+      wait_cycles(1);
+      limit++;
+    end
+    if (limit >= 3000)
+      report_error("drain did not finish");
+    wait_cycles(8);
+  endtask
+
+  task automatic read_counters(bit expect_zero);
+    for (int t = 0; t < 2; t++)
+      for (int r = 0; r < 7; r++)
+        config_read('h30 + 8 * t + r, expect_zero);
+    for (int a = 'h40; a <= 'h46; a++)
+      config_read(a);
+    wait_config();
+  endtask
+
+  task automatic traffic_defaults();
+    decode_on[0] = 1;
+    decode_on[1] = 1;
+    decode_percent = 90;
+    uop_percent = 85;
+    dst_percent = 75;
+    fp_percent = 25;
+    src_percent = 70;
+    branch_percent = 25;
+    memory_percent = 20;
+    full_groups = 0;
+    bank_drain = 0;
+    dispatch_percent = 85;
+    commit_on = 1;
+    commit_delay = 6;
+    release_percent = 80;
+    release_beyond = 0;
+    release_beside_flush = 0;
+    resolve_delay = 4;
+    mispredict_percent = 0;
+    thread_flush_per_mille = 0;
+    resp_ready_percent = 80;
+    fill_on = 1;
+  endtask
+
+  task automatic force_flush(int kind, int thread);
+    forced_flush_kind = kind;
+    forced_flush_thread = thread;
+    wait_cycles(1);
+    while (forced_flush_kind >= 0)
+      wait_cycles(1);
+  endtask
+
+  task automatic run_workload();
+    full_groups = 1;
+    dst_percent = 80;
+    branch_percent = 20;
+    dispatch_percent = 100;
+    decode_percent = 100;
+    release_percent = 100;
+    commit_delay = 8;
+    resp_ready_percent = 100;
+    window_start = cycle + 100;
+    window_end = cycle + 2100;
+    wait_cycles(2200);
+    for (int i = 0; i < 8; i++) begin
+      force_flush(i % 2 == 0 ? 0 : 1, (i / 2) % 2);
+      wait_cycles(20);
+      config_read('h40);
+      config_read('h41);
+      wait_cycles(20);
+    end
+    drain();
+    read_counters(1);
+  endtask
+
+  task automatic run_reset();
+    dispatch_percent = 70;
+    mispredict_percent = 10;
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(150 + round * 37);
+      config_read('h30);
+      config_read('h2A);
+      apply_reset(2 + round);
+      wait_cycles(3);
+    end
+    wait_cycles(200);
+    drain();
+    read_counters(1);
+  endtask
+
+  task automatic run_flush();
+    mispredict_percent = 30;
+    thread_flush_per_mille = 15;
+    branch_percent = 40;
+    wait_cycles(600);
+
+    // full output queue with dispatch held low
+    mispredict_percent = 0;
+    thread_flush_per_mille = 0;
+    resolve_delay = 1000;
+    dispatch_percent = 100;
+    decode_on[1] = 0;
+    wait_cycles(30);
+    dispatch_percent = 0;
+    wait_cycles(8);
+    force_flush(0, 0);
+    wait_cycles(3);
+    dispatch_percent = 100;
+    resolve_delay = 4;
+    drain();
+    read_counters(1);
+
+    // thread flush with queued commits during a walk of the other thread
+    traffic_defaults();
+    resolve_delay = 30;
+    commit_delay = 2;
+    dispatch_percent = 100;
+    wait_cycles(40);
+    force_flush(0, 1);
+    force_flush(1, 0);
+    wait_cycles(20);
+
+    // checkpoint releases beside flushes, two flushes of one thread during a walk
+    resolve_delay = 3;
+    mispredict_percent = 50;
+    branch_percent = 60;
+    release_beside_flush = 1;
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(30);
+      force_flush(0, i % 2);
+      force_flush(i % 3 == 0 ? 1 : 0, i % 2);
+      wait_cycles(12);
+      config_read('h40);
+      config_read('h41);
+    end
+    mispredict_percent = 20;
+    thread_flush_per_mille = 10;
+    dispatch_percent = 60;
+    wait_cycles(500);
+    drain();
+    read_counters(1);
+  endtask
+
+  task automatic run_caps();
+    int alone;
+    config_write('h29, 64);
+    config_write('h2A, 2);
+    for (int r = 0; r < 7; r++)
+      config_write(8 + r, 255);
+    wait_config();
+
+    // thread 1 streams alone, then beside a thread 0 that is capped out
+    decode_on[0] = 0;
+    dispatch_percent = 100;
+    decode_percent = 100;
+    release_percent = 100;
+    memory_percent = 30;
+    commit_delay = 4;
+    window_start = cycle + 20;
+    window_end = cycle + 220;
+    wait_cycles(230);
+    alone = window_groups[1];
+    drain();
+    window_groups[1] = 0;
+    config_write('h03, 0);
+    wait_config();
+    decode_on[0] = 1;
+    decode_on[1] = 1;
+    decode_percent = 100;
+    window_start = cycle + 20;
+    window_end = cycle + 220;
+    wait_cycles(230);
+    $display("CHECK %-32s %0d alone, %0d beside capped thread 0", "thread 1 groups per window", alone,
+             window_groups[1]);
+    if (window_groups[1] < alone - 2)
+      report_error("thread 1 slowed down beside a capped thread 0");
+    config_write('h03, 32);
+    wait_config();
+    drain();
+
+    // the controller moves caps over several epochs, down to the floors and back
+    config_write('h28, 220);
+    for (int r = 0; r < 7; r++) begin
+      config_write(r, reset_cap_of(r));
+      config_write(8 + r, reset_cap_of(r));
+      config_write('h20 + r, 1 + r % 3);
+      config_write('h10 + r, 2 + r % 2);
+      config_write('h18 + r, 3);
+    end
+    config_write('h2A, 3);
+    wait_config();
+    traffic_defaults();
+    memory_percent = 30;
+    for (int e = 0; e < 8; e++) begin
+      wait_cycles(50);
+      for (int r = 0; r < 7; r++) begin
+        config_read(r);
+        config_read(8 + r);
+      end
+      config_read('h40);
+      config_read('h42);
+      config_read('h43);
+      wait_config();
+    end
+    config_write('h28, 0);
+    wait_cycles(300);
+    for (int r = 0; r < 7; r++) begin
+      config_read(r);
+      config_read(8 + r);
+    end
+    drain();
+    read_counters(1);
+  endtask
+
+  function automatic int reset_cap_of(int r);
+    int pools [7] = '{128, 64, 64, 64, 48, 32, 32};
+    return pools[r] / 2;
+  endfunction
+
+  task automatic run_config();
+    config_write('h29, 5);
+    decode_on[0] = 0;
+    decode_on[1] = 0;
+    resp_ready_percent = 60;
+    for (int a = 0; a < 256; a++)
+      config_read(a);
+    wait_config();
+    for (int a = 0; a < 256; a++) begin
+      if (a == 'h29)
+        continue;
+      if (a == 'h2A || a == 'h2B)
+        config_write(a, 'h2);
+      else
+        config_write(a, {$urandom, $urandom});
+      config_read(a);
+    end
+    wait_config();
+    config_write('h2A, 0);
+    config_write('h2B, 3);
+    config_read('h2B);
+    config_write('h2B, 0);
+    config_write('h46, 1);
+    config_write('h46, 0);
+    config_read('h46);
+    config_read('h29);
+    wait_config();
+    set_caps(255);
+    traffic_defaults();
+    resp_ready_percent = 30;
+    for (int i = 0; i < 40; i++) begin
+      config_read($urandom % 'h48);
+      config_write('h20 + $urandom % 7, $urandom % 4);
+    end
+    wait_cycles(200);
+    drain();
+    read_counters(1);
+    release_beyond = 1;
+    wait_cycles(6);
+    release_beyond = 0;
+    read_counters(1);
+  endtask
+
+  task automatic run_parity();
+    drain();
+    config_write('h2B, 1);
+    config_read('h2B);
+    wait_config();
+    traffic_defaults();
+    branch_percent = 100;
+    resolve_delay = 1000;
+    decode_on[1] = 0;
+    wait_cycles(12);
+    decode_on[0] = 0;
+    wait_cycles(10);
+    force_flush(0, 0);
+    decode_on[0] = 1;
+    decode_on[1] = 1;
+    resolve_delay = 4;
+    branch_percent = 25;
+    wait_cycles(100);
+    config_read('h2B);
+    config_read('h44);
+    config_read('h46);
+    wait_config();
+    drain();
+    read_counters(0);
+
+    config_write('h2B, 2);
+    wait_config();
+    traffic_defaults();
+    wait_cycles(100);
+    drain();
+    read_counters(0);
+    config_write('h46, 1);
+    config_read('h46);
+    wait_config();
+
+    config_write('h2B, 2);
+    wait_config();
+    traffic_defaults();
+    commit_delay = 40;
+    wait_cycles(10);
+    force_flush(1, 0);
+    force_flush(1, 1);
+    commit_delay = 6;
+    wait_cycles(150);
+    drain();
+    read_counters(0);
+  endtask
+
+  task automatic run_contention();
+    branch_percent = 50;
+    resolve_delay = 12;
+    mispredict_percent = 25;
+    commit_delay = 1;
+    dispatch_percent = 100;
+    release_percent = 100;
+    wait_cycles(1200);
+    drain();
+    read_counters(1);
+  endtask
+
+  task automatic run_back_to_back();
+    set_caps(255);
+    decode_on[1] = 0;
+    full_groups = 1;
+    dst_percent = 75;
+    decode_percent = 100;
+    dispatch_percent = 100;
+    release_percent = 100;
+    commit_delay = 6;
+    branch_percent = 10;
+    back_to_back_check = 1;
+    window_start = cycle + 10;
+    window_end = cycle + 810;
+    wait_cycles(820);
+    back_to_back_check = 0;
+    drain();
+    read_counters(1);
+  endtask
+
+  task automatic run_bank();
+    int in_bank;
+    set_caps(255);
+    bank_drain = 1;
+    bank_target = 0;
+    dispatch_percent = 100;
+    commit_delay = 2;
+    release_percent = 100;
+    for (int i = 0; i < 40; i++) begin
+      wait_cycles(50);
+      in_bank = 0;
+      for (int t = 0; t < 2; t++)
+        for (int e = 0; e < 32; e++)
+          if (latest_tag[t][e] % 4 == bank_target)
+            in_bank++;
+      if (in_bank >= 48)
+        break;
+    end
+    $display("BANK integer registers mapped into bank %0d: %0d", bank_target, in_bank);
+    bank_drain = 0;
+    full_groups = 1;
+    dst_percent = 100;
+    fp_percent = 0;
+    wait_cycles(400);
+    drain();
+    read_counters(1);
+  endtask
+
+  task automatic run_random();
+    for (int phase = 0; phase < 5; phase++) begin
+      decode_percent = 40 + $urandom % 61;
+      uop_percent = 50 + $urandom % 51;
+      dst_percent = 30 + $urandom % 71;
+      fp_percent = $urandom % 60;
+      branch_percent = $urandom % 60;
+      memory_percent = $urandom % 40;
+      dispatch_percent = 30 + $urandom % 71;
+      commit_delay = 1 + $urandom % 20;
+      release_percent = 30 + $urandom % 71;
+      resolve_delay = 1 + $urandom % 20;
+      mispredict_percent = $urandom % 40;
+      thread_flush_per_mille = $urandom % 20;
+      resp_ready_percent = 30 + $urandom % 71;
+      if (chance(50))
+        config_write($urandom % 16, 8 + $urandom % 60);
+      config_read($urandom % 'h48);
+      if (chance(30))
+        config_write('h2B, 1 + $urandom % 2);
+      if (chance(20))
+        apply_reset(1 + $urandom % 3);
+      wait_cycles(200 + $urandom % 200);
+    end
+    drain();
+    read_counters(1);
+  endtask
+
+  // RUN CONTROL
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace_on = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    traffic_defaults();
+    decode_on[0] = 0;
+    decode_on[1] = 0;
+    reset_cycles_left = 4;
+    wait_cycles(8);
+    traffic_defaults();
+    case (test_name)
+      "workload": run_workload();
+      "reset": run_reset();
+      "flush": run_flush();
+      "caps": run_caps();
+      "config": run_config();
+      "parity": run_parity();
+      "contention": run_contention();
+      "back_to_back": run_back_to_back();
+      "bank": run_bank();
+      "random": run_random();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+
+  function automatic void finish_run();
+    real rate;
+    string names [CAT_COUNT];
+    names[CAT_READY] = "readies and valids";
+    names[CAT_DISPATCH] = "dispatch groups";
+    names[CAT_ALLOCATION] = "tag, row and checkpoint picks";
+    names[CAT_CONFIG] = "configuration responses";
+    names[CAT_PARITY] = "parity error flag";
+    names[CAT_FILL] = "fill bus";
+    names[CAT_RESET] = "outputs in reset";
+    if (states.size() > 0)
+      for (int c = 0; c < CAT_COUNT; c++)
+        $display("CHECK %-32s %0d", names[c], states[0].checks[c]);
+    $display("CHECK %-32s %0d", "drained counters at zero", drain_zero_checks);
+    $display("NOTE model hypotheses at most %0d", states_peak);
+    if (test_name == "workload") begin
+      rate = real'(window_uops) / real'(window_end - window_start);
+      $display("FIGURE uops_per_cycle %0.3f", rate);
+      $display("FIGURE rename_latency_cycles %0d", latency_worst);
+      $display("FIGURE restore_latency_cycles %0d", restore_worst);
+      if (rate < 3.8) report_error($sformatf("renamed %0.3f uops per cycle, below 3.8", rate));
+      if (latency_worst > 4 || latency_count == 0) report_error("rename latency above 4 or not measured");
+      if (restore_worst > 4 || restore_count == 0) report_error("restore latency above 4 or not measured");
+    end
+    if (test_name == "flush" || test_name == "workload")
+      $display("CHECK %-32s %0d (worst %0d)", "restore latency probes", restore_count, restore_worst);
+    if (test_name == "flush" && restore_worst > 4)
+      report_error($sformatf("restore latency %0d above 4", restore_worst));
+    if (test_name == "back_to_back") begin
+      $display("CHECK %-32s %0d missed cycles", "one group per cycle", back_to_back_misses);
+      if (back_to_back_misses > 0) report_error("thread 0 did not dispatch a group every cycle");
+    end
+    if (test_name == "reset")
+      $display("CHECK %-32s %0d", "transfers just after reset", after_reset_transfers);
+    if (test_name == "caps")
+      $display("CHECK %-32s %0d groups of thread 1 in the last window", "capped thread beside stream", window_groups[1]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+endmodule

@@ -1,0 +1,147 @@
+// All-or-nothing allocation against per-thread headroom, thread pick, and the occupancy counters.
+module rename_allocate (
+  input  logic         clk,
+  input  logic         reset_n,
+
+  input  logic [1:0]   head_valid,
+  input  logic [1:0]   held,
+  input  logic [5:0]   int_need,           // [t*3 +: 3]
+  input  logic [5:0]   fp_need,
+  input  logic [5:0]   uop_need,
+  input  logic [5:0]   load_need,
+  input  logic [5:0]   store_need,
+  input  logic [1:0]   branch_need,
+  input  logic [2:0]   int_pick_count,
+  input  logic [2:0]   fp_pick_count,
+  input  logic         row_available,
+  input  logic         checkpoint_available,
+  input  logic         output_room,
+  output logic [1:0]   grant,
+
+  input  logic [111:0] cap_next,           // [(t*7+r)*8 +: 8]
+  output logic [111:0] occupancy,
+
+  input  logic [5:0]   release_issue,      // pins, [t*3 +: 3]
+  input  logic [5:0]   release_load,
+  input  logic [5:0]   release_store,
+  input  logic [7:0]   dropped_issue,      // [t*4 +: 4]
+  input  logic [7:0]   dropped_load,
+  input  logic [7:0]   dropped_store,
+  input  logic         update_valid,       // a commit or walk step frees a row at this edge
+  input  logic         update_thread,
+  input  logic [2:0]   update_int,
+  input  logic [2:0]   update_fp,
+  input  logic [11:0]  checkpoint_return   // [t*6 +: 6]
+);
+
+  localparam int RESOURCES = 7;
+
+  logic [5:0] release_issue_q;
+  logic [5:0] release_load_q;
+  logic [5:0] release_store_q;
+  logic [1:0] can;
+  logic       priority_thread;
+  logic [7:0] occupancy_q [2][RESOURCES];
+  logic [9:0] headroom [2][RESOURCES];      // cap less occupancy, two's complement
+  logic [2:0] need [2][RESOURCES];
+  logic [7:0] returned [2][RESOURCES];
+
+  // RELEASES
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      release_issue_q <= '0;
+      release_load_q <= '0;
+      release_store_q <= '0;
+    end else begin
+      release_issue_q <= release_issue;
+      release_load_q <= release_load;
+      release_store_q <= release_store;
+    end
+  end
+
+  always_comb begin
+    for (int thread = 0; thread < 2; thread++) begin
+      need[thread][0] = int_need[thread*3 +: 3];
+      need[thread][1] = fp_need[thread*3 +: 3];
+      need[thread][2] = 3'd1;
+      need[thread][3] = uop_need[thread*3 +: 3];
+      need[thread][4] = load_need[thread*3 +: 3];
+      need[thread][5] = store_need[thread*3 +: 3];
+      need[thread][6] = 3'(branch_need[thread]);
+
+      returned[thread][0] = update_valid && update_thread == thread[0] ? 8'(update_int) : 8'd0;
+      returned[thread][1] = update_valid && update_thread == thread[0] ? 8'(update_fp) : 8'd0;
+      returned[thread][2] = update_valid && update_thread == thread[0] ? 8'd1 : 8'd0;
+      returned[thread][3] = 8'(release_issue_q[thread*3 +: 3]) + 8'(dropped_issue[thread*4 +: 4]);
+      returned[thread][4] = 8'(release_load_q[thread*3 +: 3]) + 8'(dropped_load[thread*4 +: 4]);
+      returned[thread][5] = 8'(release_store_q[thread*3 +: 3]) + 8'(dropped_store[thread*4 +: 4]);
+      returned[thread][6] = 8'(checkpoint_return[thread*6 +: 6]);
+    end
+  end
+
+  // THREAD PICK
+  // Every term comes from a register, apart from the flush hold, which passes one checkpoint lookup.
+  always_comb begin
+    for (int thread = 0; thread < 2; thread++) begin
+      can[thread] = head_valid[thread] && !held[thread] && output_room && row_available
+                    && int_pick_count >= int_need[thread*3 +: 3]
+                    && fp_pick_count >= fp_need[thread*3 +: 3]
+                    && (checkpoint_available || !branch_need[thread]);
+      for (int resource = 0; resource < RESOURCES; resource++) begin
+        if (headroom[thread][resource][9] || headroom[thread][resource][8:0] < 9'(need[thread][resource])) begin
+          can[thread] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign grant[0] = can[0] && (!can[1] || !priority_thread);
+  assign grant[1] = can[1] && (!can[0] || priority_thread);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      priority_thread <= 1'b0;
+    end else if (grant[0]) begin
+      priority_thread <= 1'b1;
+    end else if (grant[1]) begin
+      priority_thread <= 1'b0;
+    end
+  end
+
+  // OCCUPANCY AND HEADROOM
+  // Both outcomes of the grant are worked out from registers and the grant only selects one, because the
+  // grant arrives late in the cycle. Returns apply before the new charge, and stop at zero.
+  for (genvar thread = 0; thread < 2; thread++) begin : g_thread
+    for (genvar resource = 0; resource < RESOURCES; resource++) begin : g_resource
+      logic [8:0] difference;
+      logic [7:0] remaining;
+      logic [7:0] cap;
+      logic [9:0] cap_less_need;
+      logic [9:0] headroom_keep;
+      logic [9:0] headroom_take;
+
+      assign cap = cap_next[(thread*RESOURCES + resource)*8 +: 8];
+      assign difference = {1'b0, occupancy_q[thread][resource]} - {1'b0, returned[thread][resource]};
+      assign remaining = difference[8] ? 8'd0 : difference[7:0];
+      assign cap_less_need = {2'b0, cap} - 10'(need[thread][resource]);
+      assign headroom_keep = {2'b0, cap} - {2'b0, remaining};
+      assign headroom_take = cap_less_need - {2'b0, remaining};
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          occupancy_q[thread][resource] <= '0;
+          headroom[thread][resource] <= {2'b0, cap};
+        end else if (grant[thread]) begin
+          occupancy_q[thread][resource] <= remaining + 8'(need[thread][resource]);
+          headroom[thread][resource] <= headroom_take;
+        end else begin
+          occupancy_q[thread][resource] <= remaining;
+          headroom[thread][resource] <= headroom_keep;
+        end
+      end
+
+      assign occupancy[(thread*RESOURCES + resource)*8 +: 8] = occupancy_q[thread][resource];
+    end
+  end
+
+endmodule

@@ -26,7 +26,7 @@ Testbench runs are named by their plusargs. No run has been made yet, so every r
      - high
      - The ready flop is high when at most one entry is held after the push and pop of the edge, with the pop taken
        from the allocate loop. ``commit_ready`` follows the same rule.
-     - ``+test=workload`` (``uops_per_cycle`` at least 3.8) and ``+test=backtoback`` (one thread at one group per
+     - ``+test=workload`` (``uops_per_cycle`` at least 3.8) and ``+test=back_to_back`` (one thread at one group per
        cycle). Not yet run.
    * - R2
      - With one input queue for both threads, the controller cuts thread 0's load cap below its occupancy. Thread 0's
@@ -60,7 +60,7 @@ Testbench runs are named by their plusargs. No run has been made yet, so every r
      - high
      - The flushing thread's queued commits take the read port ahead of any walk, and the map loads the retirement
        map's next state.
-     - ``+test=contend``: thread flush with two queued commits during a walk of the other thread, restore latency at
+     - ``+test=contention``: thread flush with two queued commits during a walk of the other thread, restore latency at
        most 4. Not yet run.
    * - R6
      - In one cycle ``release_*`` resolves checkpoint 7 while a flush names the older checkpoint 3, which squashes 7.

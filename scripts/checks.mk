@@ -141,7 +141,7 @@ checks-cases:
 	    --strap-limit $(STRAP_LIMIT) --report $(CHECKS)/cases/removed_layer.rpt)
 	@grep -q 'FAIL straps take 23.5% of M7' $(CHECKS)/cases/removed_layer.log && echo "PASS pdn_strap_heavy rejected"
 	$(call check_rejects,bench_slow,FAIL bench_uops_per_cycle 3.1 is under 3.8,\
-	    python3 scripts/check_bench_figures.py --log tests/cases/bench_slow.log --limits signoff/rename_unit.limits.toml)
+	    python3 scripts/check_bench_figures.py --log tests/cases/bench_slow_output.txt --limits signoff/rename_unit.limits.toml)
 	$(call check_rejects,scan_faults,FAIL CHAIN 5 BROKEN,\
 	    python3 tests/scan/netlist_files.py --netlist tests/cases/scan_faults.v --cells $(CELL_MODELS) \
 	    --bench tests/scan/scan_shift_tb.sv --out $(CHECKS)/cases/scan_faults && \

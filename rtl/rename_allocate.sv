@@ -110,32 +110,36 @@ module rename_allocate (
 
   // OCCUPANCY AND HEADROOM
   // Both outcomes of the grant are worked out from registers and the grant only selects one, because the
-  // grant arrives late in the cycle. Returns apply before the new charge, and stop at zero.
+  // grant arrives late in the cycle. A charge and returns at one edge are netted, and the result stops at zero.
   for (genvar thread = 0; thread < 2; thread++) begin : g_thread
     for (genvar resource = 0; resource < RESOURCES; resource++) begin : g_resource
-      logic [8:0] difference;
-      logic [7:0] remaining;
       logic [7:0] cap;
-      logic [9:0] cap_less_need;
+      logic [8:0] charged;
+      logic [8:0] keep_difference;
+      logic [9:0] take_difference;
+      logic [7:0] keep_occupancy;
+      logic [7:0] take_occupancy;
       logic [9:0] headroom_keep;
       logic [9:0] headroom_take;
 
       assign cap = cap_next[(thread*RESOURCES + resource)*8 +: 8];
-      assign difference = {1'b0, occupancy_q[thread][resource]} - {1'b0, returned[thread][resource]};
-      assign remaining = difference[8] ? 8'd0 : difference[7:0];
-      assign cap_less_need = {2'b0, cap} - 10'(need[thread][resource]);
-      assign headroom_keep = {2'b0, cap} - {2'b0, remaining};
-      assign headroom_take = cap_less_need - {2'b0, remaining};
+      assign charged = {1'b0, occupancy_q[thread][resource]} + 9'(need[thread][resource]);
+      assign keep_difference = {1'b0, occupancy_q[thread][resource]} - {1'b0, returned[thread][resource]};
+      assign take_difference = {1'b0, charged} - {2'b0, returned[thread][resource]};
+      assign keep_occupancy = keep_difference[8] ? 8'd0 : keep_difference[7:0];
+      assign take_occupancy = take_difference[9] ? 8'd0 : (take_difference[8] ? 8'd255 : take_difference[7:0]);
+      assign headroom_keep = {2'b0, cap} - {2'b0, keep_occupancy};
+      assign headroom_take = {2'b0, cap} - {2'b0, take_occupancy};
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           occupancy_q[thread][resource] <= '0;
           headroom[thread][resource] <= {2'b0, cap};
         end else if (grant[thread]) begin
-          occupancy_q[thread][resource] <= remaining + 8'(need[thread][resource]);
+          occupancy_q[thread][resource] <= take_occupancy;
           headroom[thread][resource] <= headroom_take;
         end else begin
-          occupancy_q[thread][resource] <= remaining;
+          occupancy_q[thread][resource] <= keep_occupancy;
           headroom[thread][resource] <= headroom_keep;
         end
       end

@@ -24,7 +24,7 @@ module rename_output_queue (
   input  logic [2:0]   push_issue_count,
   input  logic [2:0]   push_load_count,
   input  logic [2:0]   push_store_count,
-  output logic         room,                 // at most one group held
+  output logic         room,                 // at most one group held, not counting those being dropped
 
   input  logic [1:0]   drop,                 // bit t: drop every group of thread t
   output logic [7:0]   dropped_issue,        // [t*4 +: 4], returned one edge after the drop
@@ -102,13 +102,15 @@ module rename_output_queue (
   assign entry_enable[0] = !kept_head && (kept_tail || push);
   assign entry_enable[1] = !(kept_head && kept_tail) && (kept_head || kept_tail) && push;
 
+  // The rename stage may fill the entries of groups that leave at this edge. The room it sees does not
+  // depend on dispatch_ready, which stays out of the allocate loop.
+  assign room = !(valid[0] && !dropped[0] && valid[1] && !dropped[1]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      room <= 1'b1;
     end else begin
       valid <= valid_next;
-      room <= !valid_next[1];
     end
   end
 

@@ -159,21 +159,33 @@ module rename_rob_rows (
 
   // WALK CANDIDATE
   // The next row to walk is picked from the squashed set less the row that goes at this edge, and held in
-  // a register, so that the read port sees no search. Rows squashed at this edge join one cycle later.
-  always_comb begin
-    logic            seen;
-    logic [ROWS-1:0] waiting;
-    waiting = squashed & ~walk_mask;
+  // a register, so that the read port sees no search. Both searches start from registers and the late walk
+  // issue only selects one. Rows squashed at this edge join one cycle later.
+  function automatic logic [6:0] first_row(input logic [ROWS-1:0] rows);
+    logic seen;
     seen = 1'b0;
-    walk_row_next = '0;
+    first_row = '0;
     for (int row = 0; row < ROWS; row++) begin
-      if (waiting[row] && !seen) begin
-        walk_row_next = 6'(row);
+      if (rows[row] && !seen) begin
+        first_row = {1'b1, 6'(row)};
       end
-      seen = seen || waiting[row];
+      seen = seen || rows[row];
     end
-    walk_pending_next = seen;
+  endfunction
+
+  logic [ROWS-1:0] current_walk;
+  logic [6:0]      search_all;
+  logic [6:0]      search_rest;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      current_walk[row] = walk_row == 6'(row);
+    end
   end
+
+  assign search_all = first_row(squashed);
+  assign search_rest = first_row(squashed & ~current_walk);
+  assign {walk_pending_next, walk_row_next} = walk_issue ? search_rest : search_all;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -414,7 +414,8 @@ It is taken into a commit queue of two entries at an edge that samples ``commit_
 ``commit_ready`` is a register, high when the queue holds at most one entry after the edge.
 
 The core commits the rows of a thread in the order they were renamed, each once, and only rows whose groups it took at
-dispatch. A row whose slots all lie behind a flush point is never committed (it is walked).
+dispatch. A row whose slots all lie behind a flush point is never committed (it is walked). Mask bits of slots that
+hold no valid uop are always 0, so the number of set mask bits is the number of retired slots.
 
 A commit reads the row's history-buffer entry and, one edge later:
 
@@ -516,7 +517,7 @@ the retirement map, which by then equals the snapshot. A commit or walk step tha
 parity frees no tag and writes no retirement map entry, but frees the row and lowers the occupancy by the row's
 destination counts, which the unit keeps apart from the history buffer. Its tags are lost to the free lists.
 
-A commit whose entry fails parity still adds its retired slots, taken from ``commit_mask``, to the commit count.
+A commit whose entry fails parity still adds its retired slots, the set bits of ``commit_mask``, to the commit count.
 Each error sets the parity error flag in the status register, which drives ``config_parity_error``, and counts in its
 error counter. A later flush of the thread that is held cancels the hold and restores as usual.
 

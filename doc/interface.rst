@@ -21,7 +21,7 @@ Parameters
      - range
      - meaning
    * - ``INT_RENAME_REGS``
-     - 128
+     - 112
      - 96 to 160, even
      - integer rename registers, shared by the two threads
 
@@ -568,7 +568,7 @@ Registers
 ~~~~~~~~~
 
 ``t`` is the thread and ``r`` the resource index of the resources table. Reset values are shown for
-``INT_RENAME_REGS`` = 128 where they follow from it.
+``INT_RENAME_REGS`` = 112 where they follow from it.
 
 .. list-table::
    :header-rows: 1
@@ -582,12 +582,12 @@ Registers
      - cap of thread ``t``, resource ``r``
      - RW
      - 8
-     - half the pool: 64, 32, 32, 32, 24, 16, 16
+     - half the pool: 56, 32, 32, 32, 24, 16, 16
    * - ``0x10 + 8t + r``
      - floor of thread ``t``, resource ``r``
      - RW
      - 8
-     - an eighth of the pool: 16, 8, 8, 8, 6, 4, 4
+     - an eighth of the pool: 14, 8, 8, 8, 6, 4, 4
    * - ``0x20 + r``
      - delta of resource ``r``
      - RW

@@ -26,7 +26,6 @@ module rename_commit_walk (
 
   output logic        history_read,
   output logic [5:0]  history_row,
-  input  logic [3:0]  history_uop_valid,
   input  logic [3:0]  history_dst_fp,
   input  logic [3:0]  history_dst_write,
   input  logic [19:0] history_dst_index,
@@ -207,8 +206,7 @@ module rename_commit_walk (
   end
 
   assign commit_apply = read_valid && read_commit;
-  assign commit_retired = 3'(read_mask[0] && history_uop_valid[0]) + 3'(read_mask[1] && history_uop_valid[1])
-                        + 3'(read_mask[2] && history_uop_valid[2]) + 3'(read_mask[3] && history_uop_valid[3]);
+  assign commit_retired = 3'(read_mask[0]) + 3'(read_mask[1]) + 3'(read_mask[2]) + 3'(read_mask[3]);
   assign history_parity_error = read_valid && !history_parity_ok;
 
 endmodule

@@ -1,6 +1,6 @@
 // Configuration port, register file and parity error counters.
 module rename_config #(
-  parameter int INT_RENAME_REGS = 128
+  parameter int INT_RENAME_REGS = 112
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -6,7 +6,6 @@ module rename_history_buffer (
 
   input  logic        write,               // a group is renamed at this edge
   input  logic [5:0]  write_row,
-  input  logic [3:0]  write_uop_valid,
   input  logic [3:0]  write_dst_fp,
   input  logic [3:0]  write_dst_write,
   input  logic [19:0] write_dst_index,
@@ -15,8 +14,7 @@ module rename_history_buffer (
 
   input  logic        read_enable,
   input  logic [5:0]  read_row,
-  output logic [3:0]  read_uop_valid,      // one edge after the read
-  output logic [3:0]  read_dst_fp,
+  output logic [3:0]  read_dst_fp,         // one edge after the read
   output logic [3:0]  read_dst_write,
   output logic [19:0] read_dst_index,
   output logic [31:0] read_old_tag,
@@ -27,21 +25,21 @@ module rename_history_buffer (
   output logic        inject_history_done
 );
 
-  // Slot layout in 24 bits: new tag, old tag, index, destination valid, FP flag, uop valid.
-  logic [95:0] staged_slots;
+  // Slot layout in 23 bits: new tag, old tag, index, destination valid, FP flag.
+  logic [91:0] staged_slots;
   logic [5:0]  staged_row;
   logic        staged_valid;
   logic        staging_clock;
-  logic [95:0] incoming_slots;
+  logic [91:0] incoming_slots;
   logic [7:0]  slot_parity [4];
   logic [7:0]  read_parity [4];
   logic [7:0]  check_parity [4];
-  logic [95:0] read_slots;
+  logic [91:0] read_slots;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_pack
-    assign incoming_slots[slot*24 +: 24] = {
+    assign incoming_slots[slot*23 +: 23] = {
       write_new_tag[slot*8 +: 8], write_old_tag[slot*8 +: 8], write_dst_index[slot*5 +: 5],
-      write_dst_write[slot], write_dst_fp[slot], write_uop_valid[slot]
+      write_dst_write[slot], write_dst_fp[slot]
     };
   end
 
@@ -73,9 +71,9 @@ module rename_history_buffer (
     for (int slot = 0; slot < 4; slot++) begin
       slot_parity[slot] = '0;
       check_parity[slot] = '0;
-      for (int bit_index = 0; bit_index < 24; bit_index++) begin
-        slot_parity[slot][bit_index % 8] = slot_parity[slot][bit_index % 8] ^ staged_slots[slot*24 + bit_index];
-        check_parity[slot][bit_index % 8] = check_parity[slot][bit_index % 8] ^ read_slots[slot*24 + bit_index];
+      for (int bit_index = 0; bit_index < 23; bit_index++) begin
+        slot_parity[slot][bit_index % 8] = slot_parity[slot][bit_index % 8] ^ staged_slots[slot*23 + bit_index];
+        check_parity[slot][bit_index % 8] = check_parity[slot][bit_index % 8] ^ read_slots[slot*23 + bit_index];
       end
     end
     slot_parity[0][0] = slot_parity[0][0] ^ inject_history;
@@ -85,12 +83,12 @@ module rename_history_buffer (
 
   // REGISTER FILES
   // Slots 0 and 1 go to the first register file and slots 2 and 3 to the second, each word holding two
-  // slots in bits 47:0 and their parity in bits 63:48.
+  // slots in bits 45:0 and their parity in bits 61:46. Bits 63:62 are written as zero and never read.
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic [63:0] write_word;
     logic [63:0] read_word;
 
-    assign write_word = {slot_parity[half*2 + 1], slot_parity[half*2], staged_slots[half*48 +: 48]};
+    assign write_word = {2'b00, slot_parity[half*2 + 1], slot_parity[half*2], staged_slots[half*46 +: 46]};
 
     rename_regfile_64x64 u_regfile (
       .clk           (clk),
@@ -102,14 +100,14 @@ module rename_history_buffer (
       .write_data    (write_word)
     );
 
-    assign read_slots[half*48 +: 48] = read_word[47:0];
-    assign read_parity[half*2] = read_word[55:48];
-    assign read_parity[half*2 + 1] = read_word[63:56];
+    assign read_slots[half*46 +: 46] = read_word[45:0];
+    assign read_parity[half*2] = read_word[53:46];
+    assign read_parity[half*2 + 1] = read_word[61:54];
   end
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_unpack
     assign {read_new_tag[slot*8 +: 8], read_old_tag[slot*8 +: 8], read_dst_index[slot*5 +: 5],
-            read_dst_write[slot], read_dst_fp[slot], read_uop_valid[slot]} = read_slots[slot*24 +: 24];
+            read_dst_write[slot], read_dst_fp[slot]} = read_slots[slot*23 +: 23];
   end
 
   assign read_parity_ok = check_parity[0] == read_parity[0] && check_parity[1] == read_parity[1]

@@ -1,6 +1,6 @@
 // Rename and allocate unit of a two-thread core, with the fill bus passing through.
 module rename_unit #(
-  parameter int INT_RENAME_REGS = 128
+  parameter int INT_RENAME_REGS = 112
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -366,7 +366,6 @@ module rename_unit #(
   // HISTORY BUFFER
   logic        history_read;
   logic [5:0]  history_row;
-  logic [3:0]  history_uop_valid;
   logic [3:0]  history_dst_fp;
   logic [3:0]  history_dst_write;
   logic [19:0] history_dst_index;
@@ -382,7 +381,6 @@ module rename_unit #(
     .scan_enable         (scan_enable),
     .write               (|grant),
     .write_row           (row_prepick),
-    .write_uop_valid     (head_uop_valid[select]),
     .write_dst_fp        (head_dst_fp[select]),
     .write_dst_write     (head_dst_write[select]),
     .write_dst_index     (head_dst_index[select]),
@@ -390,7 +388,6 @@ module rename_unit #(
     .write_new_tag       (new_tag[select*32 +: 32]),
     .read_enable         (history_read),
     .read_row            (history_row),
-    .read_uop_valid      (history_uop_valid),
     .read_dst_fp         (history_dst_fp),
     .read_dst_write      (history_dst_write),
     .read_dst_index      (history_dst_index),
@@ -430,7 +427,6 @@ module rename_unit #(
     .lookup_fp            (lookup_fp),
     .history_read         (history_read),
     .history_row          (history_row),
-    .history_uop_valid    (history_uop_valid),
     .history_dst_fp       (history_dst_fp),
     .history_dst_write    (history_dst_write),
     .history_dst_index    (history_dst_index),

@@ -1,0 +1,273 @@
+Rename unit integration notes
+=============================
+
+The rename unit is one hardened block, ``rename_unit``, placed once per core. It is built on ASAP7 with the metal
+stack cut to M7 and runs at 850 MHz (1,176 ps). Decode and configuration enter on the west edge, dispatch leaves and
+commit, flush and releases enter on the east edge, and the 600-bit L2-to-L1 fill bus passes through from north to
+south. The ports are specified in *Rename unit
+interface*, and the structure in *Rename unit plan*.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 203.58 x 103.95 um, with the core 2.16 um inside the die edge on every side
+(199.26 x 99.63 um). The origin is the lower left corner. The block must be placed in R0, because any mirror would
+move a group of pins to the opposite edge.
+
+Every group of pins lies on one edge, in bit order. The abstract blocks M1 to M7 over the whole outline, so the top
+level routes to the pins from outside the block and never across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - west
+     - ``clk``, ``rst_n``, ``decode_*``, ``config_*``, ``scan_*``
+     - 400
+     - M4, M6
+   * - east
+     - ``dispatch_*``, ``commit_*``, ``flush_*``, ``release_*``
+     - 336
+     - M4, M6
+   * - north
+     - ``fill_in[599:0]``
+     - 600
+     - M5, M7
+   * - south
+     - ``fill_out[599:0]``
+     - 600
+     - M5, M7
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff/`` from the routed database that the final DEF and netlist
+come from. The abstract, the timing models and the parasitics are written by scripts in ``flow/``, and the other views
+are copies of the flow's outputs. Every view is read back before the target passes. ``build/handoff/manifest.txt``
+names the commit and the database and gives a checksum of every file. Another database, such as an ECO's, is named on
+make's command line with ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - read back by
+   * - layout
+     - ``gds/rename_unit.gds``
+     - the removed-layer check (``layers.rpt``)
+   * - abstract
+     - ``lef/rename_unit.lef``
+     - ``read_lef`` with the reduced technology LEF, pins against the netlist's ports and their edges
+   * - netlist
+     - ``netlist/rename_unit.v``, without fillers, decaps and taps
+     - linked with the cells' views in both checks
+   * - timing models
+     - ``lib/rename_unit_SS.lib``, ``_TT``, ``_FF``
+     - ``read_liberty`` in the static timer, pins and arcs against the netlist's ports
+   * - parasitics
+     - ``spef/rename_unit_SS.spef``, ``_TT``, ``_FF``
+     - ``read_spef`` on the netlist, every loaded net annotated, slack with the signed constraints
+   * - constraints
+     - ``sdc/rename_unit_func.sdc``, ``sdc/rename_unit_shift.sdc``, ``sdc/environment.sdc``
+     - copies of ``constraints/`` as the block was signed
+   * - metal stack
+     - ``stack/make_stack.tcl`` and its four outputs
+     - copies
+
+The logs of the read-back checks stand in ``build/handoff/check/``. ``make handoff-cases`` feeds each check a view with
+one fault in it (a removed layer, a pin off its edge, a fill bit moved along its edge, a renamed Liberty pin, a
+missing net in the SPEF) and passes only when every one is rejected.
+
+Notes on the views:
+
+* Each timing model is written in a session with one corner loaded. With several corners in one session, every model
+  would carry the slow corner's clock-to-output, which hides hold misses at the top level.
+* The models are written from the functional constraints without ``set_driving_cell``, which would add the driver's
+  delay (about 25 ps) to every arc. The top level's own drivers take its place.
+* The models are written with the block's derates in place (5% OCV, and 10% on the register files). A top level
+  that derates the ``rename_unit`` cell again counts OCV twice on the block's arcs.
+* Only mode ``func`` is modelled. Shift paths are timed at ``core_clk`` in that mode too, because ``scan_enable`` is
+  free there, so the models also hold the scan ports.
+* The kit's extraction rules hold a single process model, so the three SPEF files carry the same values and only the
+  cells' Liberty differs between corners.
+* The constraint files source ``constraints/environment.sdc`` by a path relative to the project, and the sign-off
+  command's ``sdc.tcl`` for the mean clock arrival. A top level that reads them must provide both.
+* The register files have no layout in the kit and stay empty cells in the GDS.
+
+Metal stack
+-----------
+
+The derivative's stack stops at M7. ``scripts/make_stack.tcl`` takes the kit's technology LEF, routing tracks, layer
+RC and KLayout technology file, removes M8, M9, the vias V7 to V9 and the pad layer, and writes the four reduced files.
+The kit's decks apply unchanged.
+
+``make stack`` rebuilds them in ``build/flow/stack/``. By hand, the script runs as::
+
+    tclsh scripts/make_stack.tcl $FLOW_HOME/platforms/asap7 OUTPUT_FOLDER
+
+``build/handoff/layers.rpt`` shows that the GDS holds no shape on V7, M8, V8, M9 or V9. On the routed layout
+it reads:
+
+.. code-block:: text
+
+   layer V7 (75): 0 shapes
+   layer M8 (80): 0 shapes
+   layer V8 (85): 0 shapes
+   layer M9 (90): 0 shapes
+   layer V9 (95): 0 shapes
+   strap share M6: 8.6% of tracks over standard cells (limit 20%)
+   strap share M7: 12.4% of tracks over standard cells (limit 20%)
+
+Clock
+-----
+
+The block has one clock port, ``clk``. The constraints name its clock ``core_clk`` (1,176 ps) in mode ``func`` and
+``scan_clk`` (10 ns) in mode ``shift``. The chip's clock controller selects the shift clock ahead of the block, and
+the two never reach it together. One balanced tree inside the block serves every flop and all 14 register files.
+
+Port delays are counted from the mean clock arrival at the block's registers. The top level must therefore deliver
+``clk`` to the pin early by that insertion delay, so that the block's registers are clocked together with the top's
+registers. The timing models carry the insertion delay as their clock tree path.
+
+The figures below were measured by ``make handoff`` on the routed layout whose database checksum begins with
+``d71bec96`` (``build/handoff/manifest.txt``). That layout was built from commit 9522071 with the clock tree and
+routing scripts not yet committed. Times are in ps at the register clock pins, midway between early and late arrival,
+with derates. Skew here is the spread from the earliest to the latest flop, internal flops included. The window of
+30 ps around the mean that the port registers must meet is judged by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - flops, mean insertion
+     - flops, min to max
+     - flop skew
+     - register files, min to max
+   * - SS
+     - 236.4
+     - 224.8 to 274.1
+     - 49.3
+     - 277.4 to 325.9
+   * - TT
+     - 178.6
+     - 170.6 to 200.0
+     - 29.4
+     - 205.8 to 239.1
+   * - FF
+     - 146.6
+     - 139.0 to 162.1
+     - 23.1
+     - 166.2 to 194.5
+
+``build/handoff/clock_SS.rpt`` and its TT and FF twins hold these figures, with the earliest and latest pin, for the
+layout that the views come from.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and enters on the west edge. It takes effect at the first edge that samples
+it low. The ready flops and the queue valid bits take ``rst_n`` straight from the pin, so ``decode_ready``,
+``commit_ready`` and ``config_req_ready`` are low from that edge on, and a transfer at that same edge is discarded.
+The other registers take a registered copy. The first cycle after the edge that samples ``rst_n`` high accepts a
+transfer on every port. The full behaviour is given in *Rename unit interface* (section "Reset").
+
+Because the readies depend on the pin in the same cycle, ``rst_n`` must meet the input budget of 551 ps like any
+other input, and the top level must deliver it synchronous to ``core_clk``.
+
+Port budgets
+------------
+
+The budgets below are the specification's, in mode ``func``. A budget is the period less 35 ps of setup uncertainty
+and the outside delay, counted from the mean clock arrival at the port registers. Every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output sees 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - outside delay (ps)
+     - budget in the block (ps)
+   * - decode and configuration inputs
+     - ``decode_*``, ``config_req_valid``, ``config_req_data``, ``config_resp_ready``
+     - 470
+     - 671
+   * - ready to decode
+     - ``decode_ready``
+     - 590
+     - 551
+   * - commit, flush and releases
+     - ``commit_*`` inputs, ``flush_*``, ``release_*``
+     - 590
+     - 551
+   * - other inputs
+     - ``dispatch_ready``, ``rst_n``, ``scan_enable``, ``scan_in``
+     - 590
+     - 551
+   * - dispatch
+     - ``dispatch_*`` outputs
+     - 640
+     - 501
+   * - other outputs
+     - ``config_*`` outputs, ``commit_ready``, ``scan_out``
+     - 640
+     - 501
+   * - fill bus
+     - ``fill_in``, ``fill_out``
+     - 530
+     - 611
+
+In mode ``shift`` every port has half the 10 ns period outside the block.
+
+Power
+-----
+
+The grid uses M1 and M2 rails along the rows and VDD and VSS straps on M5, M6 and M7. The M5 straps cross the register
+files' M4 supply pins. Over standard cells the M6 and M7 straps take at most 20% of the tracks, which is the top level's
+allocation. The grid step reports 8.6% on M6 and 12.4% on M7.
+
+The block is fed from points on its M7 straps, one where a strap of the net crosses the 40 um grid. They stand for the
+package redistribution layer, which must land on the same M7 straps. There are 10 for each rail, listed in the sign-off
+configuration's power table (``signoff/power_sources.toml``).
+
+The static drop limit is 3% of 0.7 V, 21 mV, on each rail. It is shared between the levels, because the drop from the
+bumps to the feed points and the block's own drop from the feed points to its cells add. The block's own worst drop
+is not measured yet, so the share left for the redistribution layer and the package is not known either. A hand
+estimate in *Design review* came near 16 mV from the feed points, which would leave about 5 mV for the levels above.
+The IR analysis takes 1.2 mW for each checkpoint register file and 2.0 mW for each history-buffer register file. These
+are estimates.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_enable`` high for shift. The chains
+are balanced to within one flop (8,793 flops in chains of 549 or 550). The scan flop drives only its inverted
+output, so a chain of odd length gives its data inverted at ``scan_out``. The lengths stand in the scan
+stitching report (``build/flow/scan_stitch/scan_chains.rpt``), and the test program must take each chain's inversion
+from them. Clock gates pass the clock while ``scan_enable`` is high. In mode ``func`` ``scan_enable`` must be held at 0.
+
+Fill bus
+--------
+
+The fill bus is a feedthrough with two register stages, one in a band along the north edge and one along the south
+edge. Bit ``i`` enters on ``fill_in[i]`` and leaves on ``fill_out[i]`` at the same x, on the same layer, so the top
+level routes the bus straight through. The abstract check confirms this for all 600 bits. The latency is fixed at two
+cycles. The data and check bits (``[575:0]``) load only on a valid beat (bit 576 high), and the control bits load every
+cycle. The block neither reads nor checks the bus.
+
+Register files
+--------------
+
+The 12 checkpoint register files (``fakeregfile_32x46``) and the 2 history-buffer register files
+(``fakeregfile_64x64``) are the kit's own macros. Their Liberty is typical only, and sign-off derates them by 10%.
+The figures that rest on them are estimates: the read and write paths in the timing models at every corner, the
+register files' clock arrival above, and their share of power and IR drop.
+
+Not signed off
+--------------
+
+The results of the sign-off run on the final layout are entered here.

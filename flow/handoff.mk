@@ -1,0 +1,127 @@
+# HAND-OFF VIEWS
+# Every view comes from the routed database that the final DEF and netlist are written from.
+# Another database, such as an ECO's, can be named on make's command line with its GDS and netlist.
+HANDOFF := build/handoff
+HANDOFF_DB ?= $(BUILD)/detail_route/detail_route.odb
+HANDOFF_GDS ?= $(BUILD)/final/$(TOP).gds
+HANDOFF_NETLIST ?= $(BUILD)/final/$(TOP).v
+HANDOFF_PDN_REPORT ?= $(BUILD)/pdn/pdn.rpt
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_RUN = THREADS=$(HANDOFF_THREADS) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF)
+
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(TOP)_$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(TOP)_$(corner).spef)
+HANDOFF_SDCS := $(addprefix $(HANDOFF)/sdc/,$(notdir $(SDC_FILES)))
+HANDOFF_STACK := $(HANDOFF)/stack/make_stack.tcl $(addprefix $(HANDOFF)/stack/,$(notdir $(STACK_FILES)))
+HANDOFF_VIEWS := $(HANDOFF)/gds/$(TOP).gds $(HANDOFF)/netlist/$(TOP).v $(HANDOFF)/lef/$(TOP).lef \
+                 $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_STACK)
+HANDOFF_CHECKS := $(HANDOFF)/check/lef.log $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/check/timing_$(corner).log)
+
+.PHONY: handoff handoff-cases
+# One session at a time, each on at most HANDOFF_THREADS threads.
+.NOTPARALLEL: handoff
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/layers.rpt $(HANDOFF_CHECKS) $(HANDOFF)/manifest.txt
+	@cat $(HANDOFF)/layers.rpt
+	@grep -h "^PASS\|^func at\|^pins on\|^fill bus" $(HANDOFF_CHECKS)
+	@cat $(addprefix $(HANDOFF)/clock_,$(addsuffix .rpt,$(HANDOFF_CORNERS))) | grep "^corner\|^flops\|^macros"
+
+# COPIES
+$(HANDOFF)/gds/$(TOP).gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/netlist/$(TOP).v: $(HANDOFF_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/stack/make_stack.tcl: scripts/make_stack.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/stack/%: $(BUILD)/stack/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ABSTRACT
+$(HANDOFF)/lef/$(TOP).lef: $(HANDOFF_DB) flow/handoff_abstract.tcl flow/settings.tcl $(STACK_FILES)
+	@mkdir -p $(@D) $(HANDOFF)/log
+	INPUT_DB=$(HANDOFF_DB) ABSTRACT=$@ $(HANDOFF_RUN) $(PNR_RUN) flow/handoff_abstract.tcl \
+	    > $(HANDOFF)/log/abstract.log 2>&1 || { tail -20 $(HANDOFF)/log/abstract.log; exit 1; }
+
+# TIMING MODELS AND PARASITICS
+# The models are written from the functional constraints without set_driving_cell, whose delay
+# the model would count into every arc.
+HANDOFF_MODEL_SDC := $(HANDOFF)/model/$(TOP)_func.sdc
+$(HANDOFF_MODEL_SDC): constraints/rename_unit_func.sdc constraints/environment.sdc
+	@mkdir -p $(@D)
+	sed '/^\s*set_driving_cell/d' constraints/environment.sdc > $(@D)/environment.sdc
+	sed 's|constraints/environment.sdc|$(@D)/environment.sdc|' constraints/rename_unit_func.sdc > $@
+	@! grep -q set_driving_cell $@ $(@D)/environment.sdc
+	@grep -q '^source $(@D)/environment.sdc' $@
+
+$(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/clock_%.rpt: $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) \
+        flow/handoff_timing.tcl flow/settings.tcl $(STACK_FILES)
+	@mkdir -p $(HANDOFF)/log
+	CORNER=$* INPUT_DB=$(HANDOFF_DB) MODEL_SDC=$(HANDOFF_MODEL_SDC) $(HANDOFF_RUN) $(PNR_RUN) flow/handoff_timing.tcl \
+	    > $(HANDOFF)/log/timing_$*.log 2>&1 || { tail -20 $(HANDOFF)/log/timing_$*.log; exit 1; }
+
+# REMOVED LAYERS AND STRAP SHARE
+$(HANDOFF)/layers.rpt: $(HANDOFF)/gds/$(TOP).gds $(HANDOFF_PDN_REPORT) scripts/check_gds_layers.py
+	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $< --technology $(KIT_LAYER_MAP) --removed $(REMOVED_LAYERS) \
+	    --kept M7 --pdn-report $(HANDOFF_PDN_REPORT) --strap-layers M6 M7 --strap-limit $(STRAP_LIMIT) --report $@.new
+	mv $@.new $@
+
+# READ BACK
+# A log is kept only when its check passed, so that a failed check runs again.
+$(HANDOFF)/check/lef.log: $(HANDOFF)/lef/$(TOP).lef $(HANDOFF)/netlist/$(TOP).v flow/handoff_check_lef.tcl
+	@mkdir -p $(@D)
+	ABSTRACT=$< NETLIST=$(HANDOFF)/netlist/$(TOP).v REMOVED_LAYERS="$(REMOVED_LAYERS)" $(HANDOFF_RUN) \
+	    openroad -exit flow/handoff_check_lef.tcl > $@.new 2>&1 || { grep FAIL $@.new || tail -20 $@.new; exit 1; }
+	mv $@.new $@
+$(HANDOFF)/check/timing_%.log: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/netlist/$(TOP).v \
+        flow/handoff_check_timing.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	CORNER=$* MODEL=$< LIBRARIES=$(HANDOFF)/lib/$(TOP)_$*.libraries SPEF=$(HANDOFF)/spef/$(TOP)_$*.spef \
+	    NETLIST=$(HANDOFF)/netlist/$(TOP).v SDC=constraints/rename_unit_func.sdc $(HANDOFF_RUN) \
+	    sta -no_init -exit flow/handoff_check_timing.tcl > $@.new 2>&1 || { grep FAIL $@.new || tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+# MANIFEST
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF)/layers.rpt
+	{ echo "commit $$(git describe --always --dirty)"; \
+	  echo "database $(HANDOFF_DB) $$(sha256sum < $(HANDOFF_DB) | cut -c1-16)"; \
+	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)); } > $@
+
+# BAD INPUTS
+# Each read-back check must reject a view with a fault in it, for the reason given:
+# $(1) case, $(2) text that the log must hold, $(3) command.
+HANDOFF_CASES := $(HANDOFF)/cases
+define handoff_rejects
+	@mkdir -p $(HANDOFF_CASES)
+	@if ( $(3) ) > $(HANDOFF_CASES)/$(1).log 2>&1; then echo "FAIL the check accepts $(1)"; exit 1; \
+	elif ! grep -q '$(2)' $(HANDOFF_CASES)/$(1).log; then echo "FAIL $(1) failed without '$(2)'"; exit 1; \
+	else echo "PASS $(1) rejected: `grep -m1 '$(2)' $(HANDOFF_CASES)/$(1).log`"; fi
+endef
+HANDOFF_LEF_CHECK = NETLIST=$(HANDOFF)/netlist/$(TOP).v REMOVED_LAYERS="$(REMOVED_LAYERS)" $(HANDOFF_RUN) \
+                    openroad -exit flow/handoff_check_lef.tcl
+HANDOFF_FF_CHECK = CORNER=FF LIBRARIES=$(HANDOFF)/lib/$(TOP)_FF.libraries NETLIST=$(HANDOFF)/netlist/$(TOP).v \
+                   SDC=constraints/rename_unit_func.sdc $(HANDOFF_RUN) sta -no_init -exit flow/handoff_check_timing.tcl
+
+handoff-cases: $(HANDOFF)/lef/$(TOP).lef $(HANDOFF)/lib/$(TOP)_FF.lib $(HANDOFF)/spef/$(TOP)_FF.spef $(HANDOFF)/netlist/$(TOP).v
+	@mkdir -p $(HANDOFF_CASES)
+	sed '0,/LAYER M7 ;/s//LAYER M8 ;/' $(HANDOFF)/lef/$(TOP).lef > $(HANDOFF_CASES)/removed_layer.lef
+	$(call handoff_rejects,removed_layer,FAIL .* names removed layer M8,ABSTRACT=$(HANDOFF_CASES)/removed_layer.lef $(HANDOFF_LEF_CHECK))
+	awk '/PIN decode_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 20; $$4 += 20; pin = 0 } { print }' \
+	    $(HANDOFF)/lef/$(TOP).lef > $(HANDOFF_CASES)/pin_off_edge.lef
+	$(call handoff_rejects,pin_off_edge,FAIL pin decode_valid is not on the west edge,ABSTRACT=$(HANDOFF_CASES)/pin_off_edge.lef $(HANDOFF_LEF_CHECK))
+	awk '/PIN fill_out\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.064; $$4 += 0.064; pin = 0 } { print }' \
+	    $(HANDOFF)/lef/$(TOP).lef > $(HANDOFF_CASES)/fill_bit_moved.lef
+	$(call handoff_rejects,fill_bit_moved,FAIL fill bit 0 enters at x,ABSTRACT=$(HANDOFF_CASES)/fill_bit_moved.lef $(HANDOFF_LEF_CHECK))
+	sed 's/pin("commit_valid")/pin("commit_valid_renamed")/' $(HANDOFF)/lib/$(TOP)_FF.lib > $(HANDOFF_CASES)/pin_renamed.lib
+	$(call handoff_rejects,pin_renamed,FAIL port commit_valid has no pin in the model,\
+	    MODEL=$(HANDOFF_CASES)/pin_renamed.lib SPEF=$(HANDOFF)/spef/$(TOP)_FF.spef $(HANDOFF_FF_CHECK))
+	awk '/^\*D_NET \*1 / { skip = 1 } !skip { print } /^\*END/ { skip = 0 }' $(HANDOFF)/spef/$(TOP)_FF.spef \
+	    > $(HANDOFF_CASES)/net_missing.spef
+	$(call handoff_rejects,net_missing,has no parasitics,\
+	    MODEL=$(HANDOFF)/lib/$(TOP)_FF.lib SPEF=$(HANDOFF_CASES)/net_missing.spef $(HANDOFF_FF_CHECK))

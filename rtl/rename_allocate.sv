@@ -31,7 +31,8 @@ module rename_allocate (
   input  logic         update_thread,
   input  logic [2:0]   update_int,
   input  logic [2:0]   update_fp,
-  input  logic [11:0]  checkpoint_return   // [t*6 +: 6]
+  input  logic [11:0]  checkpoint_squashed, // [t*6 +: 6]
+  input  logic [1:0]   checkpoint_released  // late, from the release lookup
 );
 
   localparam int RESOURCES = 7;
@@ -75,7 +76,7 @@ module rename_allocate (
       returned[thread][3] = 8'(release_issue_q[thread*3 +: 3]) + 8'(dropped_issue[thread*4 +: 4]);
       returned[thread][4] = 8'(release_load_q[thread*3 +: 3]) + 8'(dropped_load[thread*4 +: 4]);
       returned[thread][5] = 8'(release_store_q[thread*3 +: 3]) + 8'(dropped_store[thread*4 +: 4]);
-      returned[thread][6] = 8'(checkpoint_return[thread*6 +: 6]);
+      returned[thread][6] = 8'(checkpoint_squashed[thread*6 +: 6]);
     end
   end
 
@@ -110,37 +111,45 @@ module rename_allocate (
 
   // OCCUPANCY AND HEADROOM
   // Both outcomes of the grant are worked out from registers and the grant only selects one, because the
-  // grant arrives late in the cycle. A charge and returns at one edge are netted, and the result stops at zero.
+  // grant arrives late in the cycle. A checkpoint release is looked up late too, so both outcomes of it are
+  // worked out as well. A charge and returns at one edge are netted, and the result stops at zero.
   for (genvar thread = 0; thread < 2; thread++) begin : g_thread
     for (genvar resource = 0; resource < RESOURCES; resource++) begin : g_resource
       logic [7:0] cap;
       logic [8:0] charged;
-      logic [8:0] keep_difference;
-      logic [9:0] take_difference;
-      logic [7:0] keep_occupancy;
-      logic [7:0] take_occupancy;
-      logic [9:0] headroom_keep;
-      logic [9:0] headroom_take;
+      logic [8:0] keep_difference [2];
+      logic [9:0] take_difference [2];
+      logic [7:0] keep_occupancy [2];
+      logic [7:0] take_occupancy [2];
+      logic [9:0] headroom_keep [2];
+      logic [9:0] headroom_take [2];
+      logic       released;
 
       assign cap = cap_next[(thread*RESOURCES + resource)*8 +: 8];
       assign charged = {1'b0, occupancy_q[thread][resource]} + 9'(need[thread][resource]);
-      assign keep_difference = {1'b0, occupancy_q[thread][resource]} - {1'b0, returned[thread][resource]};
-      assign take_difference = {1'b0, charged} - {2'b0, returned[thread][resource]};
-      assign keep_occupancy = keep_difference[8] ? 8'd0 : keep_difference[7:0];
-      assign take_occupancy = take_difference[9] ? 8'd0 : (take_difference[8] ? 8'd255 : take_difference[7:0]);
-      assign headroom_keep = {2'b0, cap} - {2'b0, keep_occupancy};
-      assign headroom_take = {2'b0, cap} - {2'b0, take_occupancy};
+      assign released = resource == 6 && checkpoint_released[thread];
+
+      for (genvar extra = 0; extra < 2; extra++) begin : g_release
+        assign keep_difference[extra] = {1'b0, occupancy_q[thread][resource]} - {1'b0, returned[thread][resource]}
+                                      - 9'(extra);
+        assign take_difference[extra] = {1'b0, charged} - {2'b0, returned[thread][resource]} - 10'(extra);
+        assign keep_occupancy[extra] = keep_difference[extra][8] ? 8'd0 : keep_difference[extra][7:0];
+        assign take_occupancy[extra] = take_difference[extra][9] ? 8'd0
+                                     : (take_difference[extra][8] ? 8'd255 : take_difference[extra][7:0]);
+        assign headroom_keep[extra] = {2'b0, cap} - {2'b0, keep_occupancy[extra]};
+        assign headroom_take[extra] = {2'b0, cap} - {2'b0, take_occupancy[extra]};
+      end
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           occupancy_q[thread][resource] <= '0;
           headroom[thread][resource] <= {2'b0, cap};
         end else if (grant[thread]) begin
-          occupancy_q[thread][resource] <= take_occupancy;
-          headroom[thread][resource] <= headroom_take;
+          occupancy_q[thread][resource] <= take_occupancy[released];
+          headroom[thread][resource] <= headroom_take[released];
         end else begin
-          occupancy_q[thread][resource] <= keep_occupancy;
-          headroom[thread][resource] <= headroom_keep;
+          occupancy_q[thread][resource] <= keep_occupancy[released];
+          headroom[thread][resource] <= headroom_keep[released];
         end
       end
 

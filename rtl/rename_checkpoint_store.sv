@@ -17,7 +17,8 @@ module rename_checkpoint_store (
 
   input  logic [1:0]    release_checkpoint_valid,   // pins
   input  logic [9:0]    release_checkpoint,
-  output logic [11:0]   checkpoint_return,          // [t*6 +: 6], freed checkpoints per thread
+  output logic [11:0]   checkpoint_squashed,        // [t*6 +: 6], squashed checkpoints freed one edge earlier
+  output logic [1:0]    checkpoint_released,        // bit t: a release frees a checkpoint at this edge
 
   input  logic          request_thread,      // flush pins
   input  logic [4:0]    request_checkpoint,
@@ -170,9 +171,10 @@ module rename_checkpoint_store (
   end
 
   for (genvar thread = 0; thread < 2; thread++) begin : g_return
-    assign checkpoint_return[thread*6 +: 6] = (squash_thread_q == thread[0] ? squash_count_q : 6'd0)
-                                              + 6'(release_hit[thread]);
+    assign checkpoint_squashed[thread*6 +: 6] = squash_thread_q == thread[0] ? squash_count_q : 6'd0;
   end
+
+  assign checkpoint_released = release_hit;
 
   // SNAPSHOT STAGING
   // The thread's map is staged at the renaming edge together with the writes of the slots up to the branch,

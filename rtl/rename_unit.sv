@@ -323,7 +323,8 @@ module rename_unit #(
   // CHECKPOINTS
   logic        checkpoint_prepick_valid;
   logic [4:0]  checkpoint_prepick;
-  logic [11:0] checkpoint_return;
+  logic [11:0] checkpoint_squashed;
+  logic [1:0]  checkpoint_released;
   logic        checkpoint_owned;
   logic [6:0]  checkpoint_sequence;
   logic        checkpoint_read;
@@ -346,7 +347,8 @@ module rename_unit #(
     .snapshot_tag             (new_tag[select*32 +: 32]),
     .release_checkpoint_valid (release_checkpoint_valid),
     .release_checkpoint       (release_checkpoint),
-    .checkpoint_return        (checkpoint_return),
+    .checkpoint_squashed      (checkpoint_squashed),
+    .checkpoint_released      (checkpoint_released),
     .request_thread           (flush_thread),
     .request_checkpoint       (flush_checkpoint),
     .request_owned            (checkpoint_owned),
@@ -522,7 +524,8 @@ module rename_unit #(
     .update_thread        (update_thread),
     .update_int           (update_int),
     .update_fp            (update_fp),
-    .checkpoint_return    (checkpoint_return)
+    .checkpoint_squashed  (checkpoint_squashed),
+    .checkpoint_released  (checkpoint_released)
   );
 
   // OUTPUT QUEUE

@@ -9,11 +9,12 @@ foreach macro $macro_masters {
 read_def $::env(INPUT_DEF)
 
 # PICTURE
-# Cells, macros, pins and the M6 and M7 straps; the lower layers would hide the cells. Display
-# settings need the viewer, which runs here without a window.
+# Cells, macros, pins and the M6 and M7 straps; the lower layers and the signal wires would hide
+# the cells. Display settings need the viewer, which runs here without a window.
 gui::show {
     foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5 V6} { gui::set_display_controls "Layers/$layer" visible false }
+    foreach kind {Signal Clock} { gui::set_display_controls "Nets/$kind" visible false }
     gui::fit
-    save_image -width 1000 $::env(PICTURE)
+    save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}] $::env(PICTURE)
     gui::hide
 } false

@@ -6,7 +6,7 @@ set vt_tags {LVT L SLVT SL RVT R}
 set flow_vts $::env(FLOW_VTS)
 set macro_masters $::env(MACROS)
 
-proc read_libraries {} {
+proc read_lefs {} {
     global platform_dir stack_dir vt_tags flow_vts macro_masters
     read_lef $stack_dir/asap7_tech_m7.lef
     foreach vt $flow_vts {
@@ -15,14 +15,46 @@ proc read_libraries {} {
     foreach macro $macro_masters {
         read_lef $platform_dir/lef/$macro.lef
     }
+}
+
+proc corner_liberty_files {corner} {
+    global platform_dir flow_vts macro_masters
+    set files {}
     foreach vt $flow_vts {
         foreach group {INVBUF SIMPLE AO OA SEQ} {
-            read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+            lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
         }
     }
     foreach macro $macro_masters {
-        read_liberty $platform_dir/lib/NLDM/$macro.lib
+        lappend files $platform_dir/lib/NLDM/$macro.lib
     }
+    return $files
+}
+
+proc read_libraries {} {
+    read_lefs
+    foreach file [corner_liberty_files SS] { read_liberty $file }
+}
+
+# TIMING SCENES
+# From the clock tree on, both modes are loaded. Setup is repaired in the slow corner and hold in
+# every scene. The register files have only a typical view, which stands in both corners.
+set scenes {func_slow {func SS} func_fast {func FF} shift_slow {shift SS} shift_fast {shift FF}}
+set mode_constraints {func constraints/rename_unit_func.sdc shift constraints/rename_unit_shift.sdc}
+
+proc read_scenes {database} {
+    global scenes mode_constraints stack_dir
+    read_lefs
+    foreach corner {SS FF} {
+        foreach file [corner_liberty_files $corner] { read_liberty $file }
+    }
+    read_db $database
+    dict for {mode file} $mode_constraints { read_sdc -mode $mode $file }
+    dict for {scene setting} $scenes {
+        lassign $setting mode corner
+        define_scene $scene -mode $mode -liberty [corner_liberty_files $corner]
+    }
+    source $stack_dir/setRC.tcl
 }
 
 proc read_constraints {} {
@@ -114,6 +146,54 @@ set via_cut_pitch 0.078                ;# V6 cuts at least 45 nm apart
 set place_density 0.62
 set scan_chains 16
 
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree's trunks run. Every flop sits on a port path
+# through scan_enable, so the whole tree is held to the port-register window of 30 ps around
+# the mean arrival, with room left for routing.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set macro_clock_pins {rclk wclk}
+set setup_margin 15
+set hold_margin 10
+
 # ROUTING LAYERS
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_layer M4
+# Share of each layer's gcell capacity held back for pin access. The macros block M1 to M4, so
+# every net that crosses a checkpoint column runs on M6; M5 to M7 reach no cell pin and need
+# no reserve.
+set routing_adjustments {M2-M4 0.15 M5-M7 0.0}
+
+# FINISH
+# A gap takes a filler of its neighbours' threshold voltage, so every flavour's fillers are given.
+set filler_cells {}
+foreach vt $flow_vts {
+    foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${filler}_ASAP7_75t_[dict get $vt_tags $vt]
+    }
+}
+
+# REPORTS
+# Slack of each scene, the clock arrival spread at the flops, and area.
+proc report_stage {stage file} {
+    global scenes
+    set report [open $file w]
+    dict for {scene setting} $scenes {
+        puts $report [format "%s %-10s setup %8.1f tns %10.1f hold %7.1f hold_tns %8.1f" $stage $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+    close $report
+    report_clock_latency -digits 1 >> $file
+    report_clock_skew -digits 1 >> $file
+    report_design_area >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+        > [file rootname $file]_setup_paths.rpt
+    report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+        > [file rootname $file]_hold_paths.rpt
+}

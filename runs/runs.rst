@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one run of the flow on the whole design. Timing is the flow's own at the last stage
+reached: setup at SS and hold at FF, with ideal clocks up to detailed placement and the built tree
+after it, on estimated wires up to the clock tree, global routes at global route and extracted
+wires once routed. Overflow is in tracks after the last global route, DRC is the router's count,
+and area is the standard-cell and macro area with its utilization. Runs 002 to 006 ran on the
+working tree after commit 4a56328, with the clock tree, routing and finishing scripts of this
+record and the RTL as it stood at the time of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 001
+     - 4a56328
+     - detailed placement
+     - +65.7
+     - 0
+     - +16.6
+     -
+     -
+     - 10,110 (51%)
+   * - 002
+     - 4a56328 and flow
+     - clock tree, stopped before repair
+     - -423.8
+     - -403,813
+     - -500.7
+     -
+     -
+     -
+   * - 003
+     - 4a56328 and flow
+     - global route, stopped
+     - +8.3 (tree)
+     - 0
+     - +9.3 (tree)
+     - 3,376
+     -
+     - 10,590 (54%)
+   * - 004
+     - 4a56328 and flow
+     - global route, stopped at fillers
+     - +48.6
+     - 0
+     - +10.7
+     - 4
+     -
+     -
+   * - 005
+     - 4a56328 and flow
+     - detailed route
+     - +56.0
+     - 0
+     - +4.8
+     - 4
+     - 0
+     -
+   * - 006
+     - 4a56328 and flow
+     - sign-off
+     - +34.4
+     - 0
+     - +7.8
+     - 39
+     - 0
+     - 10,917 (55%)
+
+Records of the runs that decided something:
+
+* *Run 002: register file clock pins on the register tree*
+* *Run 003: congestion over the checkpoint columns*
+* *Run 004: fillers of every threshold voltage*
+* *Run 006: first sign-off run*

@@ -2,10 +2,10 @@
 `timescale 1ns/1ps
 package rename_model_pkg;
 
-  localparam int INT_RENAME_REGS = 128;
+  localparam int INT_RENAME_REGS = 112;
   localparam int INT_TAG_COUNT = 64 + INT_RENAME_REGS;
   localparam int FP_TAG_COUNT = 128;
-  localparam int GROUP_RING = 256;
+  localparam int GROUP_RING = 1024;
   localparam int FAR = 32'h3fff_ffff;
 
   localparam int RES_INT = 0;
@@ -121,6 +121,7 @@ package rename_model_pkg;
     int earliest;
     int deadline;
     bit straddle;
+    bit from_commit;
   } pending_t;
 
   typedef struct {
@@ -205,7 +206,6 @@ package rename_model_pkg;
     int    output_queue [$];
     bit    hide_head;
     bit    flush_full_queue [2];    // the queue held two groups when a flush dropped them
-    int    dropped_output;
     int    renamed_now;          // groups a flush dropped from the output queue at the last edge
     int    rename_seq;
     group_state_t groups [GROUP_RING];
@@ -245,12 +245,12 @@ package rename_model_pkg;
     // COMMIT QUEUE AND WALK
     int    commit_low;
     int    commit_high;
+    int    commit_done_by [2];    // last edge by which every commit of the thread taken so far is applied
+    bit    adding_commit;
     int    walk_until;
 
-    // ROUND ROBIN: policy 0 unknown, 1 after every grant, 2 after each conflict
-    int    rr_policy;
+    // ROUND ROBIN
     int    rr_last;
-    int    rr_turn;
 
     // REGISTERS
     int    cap [2][7];
@@ -268,17 +268,15 @@ package rename_model_pkg;
     int    last_low [2];
     int    last_high [2];
 
-    // EPOCH: policy 0 unknown, 1 a new length starts with the next epoch, 2 it applies at once
+    // EPOCH
     int    epoch_left;
     int    epoch_elapsed;
     int    epoch_active_length;
-    int    epoch_policy;
-    int    epoch_phase;
-    bit    epoch_first;
     int    forced_count;
     bit    move_valid;
     int    move_edge;
     int    move_cap [2][7];
+    bit    move_write [7];
 
     // CONFIGURATION PORT
     response_t response_queue [$];
@@ -310,9 +308,6 @@ package rename_model_pkg;
       expect_defined = 0;
       seen_reset = 0;
       in_reset = 0;
-      epoch_policy = 0;
-      epoch_phase = 0;
-      rr_policy = 0;
       fill_known1 = 0;
       fill_known2 = 0;
       fill_ctrl_from = FAR;
@@ -368,7 +363,6 @@ package rename_model_pkg;
       unknown_ckpt = 0;
       flush_full_queue[0] = 0;
       flush_full_queue[1] = 0;
-      dropped_output = 0;
       pending.delete();
       for (int t = 0; t < 2; t++) begin
         for (int r = 0; r < 7; r++) begin
@@ -392,9 +386,11 @@ package rename_model_pkg;
         delta[r] = 1;
       commit_low = 0;
       commit_high = 0;
+      commit_done_by[0] = -FAR;
+      commit_done_by[1] = -FAR;
+      adding_commit = 0;
       walk_until = -FAR;
       rr_last = 1;
-      rr_turn = 0;
       target = 0;
       epoch_length = 1024;
       epoch_active_length = 1024;
@@ -416,6 +412,9 @@ package rename_model_pkg;
       if (value >= 0)
         return value;
       index = -value - 1;
+      // A group renamed behind a hidden head is not seen yet, so its tags stay references.
+      if (groups[index / 4].dst_tag[index % 4] < 0)
+        return value;
       return groups[index / 4].dst_tag[index % 4];
     endfunction
 
@@ -438,6 +437,7 @@ package rename_model_pkg;
       item.earliest = earliest;
       item.deadline = deadline;
       item.straddle = 0;
+      item.from_commit = adding_commit;
       pending.push_back(item);
     endfunction
 
@@ -554,8 +554,6 @@ package rename_model_pkg;
       result = (m < hold_max[t]) ? 1 : 2;
       if (output_queue.size() >= 2)
         return 0;
-      if (output_queue.size() + dropped_output >= 2)
-        result = 1;
       gid = input_queue[t][0];
       group_needs(gid, need);
       for (int r = 0; r < 7; r++)
@@ -761,34 +759,21 @@ package rename_model_pkg;
     // STEP
     // Successor states for one clock edge; more than one where the specification leaves the outcome open.
     function void step(port_sample_t p, ref rename_model successors [$]);
-      rename_model bases [$];
       rename_model next_bases [$];
-      rename_model twin;
       int status [2];
       int m;
       m = edge_no + 1;
       if (p.rst_n !== 1'b1 || in_reset || !seen_reset) begin
         if (p.rst_n === 1'b1 && in_reset) begin
-          for (int phase = -1; phase <= 1; phase++) begin
-            twin = (phase == 1) ? this : copy();
-            twin.finish_reset(p, phase);
-            successors.push_back(twin);
-          end
+          finish_reset(p);
+          successors.push_back(this);
         end else begin
           reset_edge(p);
           successors.push_back(this);
         end
         return;
       end
-      bases.push_back(this);
-      if (inflight_valid && inflight.is_write && inflight.address == 'h29 && epoch_policy == 0) begin
-        twin = copy();
-        twin.epoch_policy = 2;
-        epoch_policy = 1;
-        bases.push_back(twin);
-      end
-      foreach (bases[b])
-        bases[b].fork_epoch_end(next_bases);
+      fork_epoch_end(next_bases);
       foreach (next_bases[b]) begin
         status[0] = next_bases[b].rename_status(0, m);
         status[1] = next_bases[b].rename_status(1, m);
@@ -837,57 +822,33 @@ package rename_model_pkg;
 
     function void fork_rename(port_sample_t p, int status [2], ref rename_model successors [$]);
       int choice [$];
-      int conflict [$];
-      int policy [$];
-      int can0;
-      int can1;
-      int winner_grant;
-      int winner_turn;
+      int pick;
+      bit seen;
       rename_model twin;
       int count;
-      for (can0 = 0; can0 < 2; can0++)
-        for (can1 = 0; can1 < 2; can1++) begin
+      for (int can0 = 0; can0 < 2; can0++)
+        for (int can1 = 0; can1 < 2; can1++) begin
           if (can0 == 1 && status[0] == 0) continue;
           if (can0 == 0 && status[0] == 2) continue;
           if (can1 == 1 && status[1] == 0) continue;
           if (can1 == 0 && status[1] == 2) continue;
-          if (can0 && can1) begin
-            winner_grant = 1 - rr_last;
-            winner_turn = rr_turn;
-            if (rr_policy == 1)
-              add_choice(choice, conflict, policy, winner_grant, 1, 1);
-            else if (rr_policy == 2)
-              add_choice(choice, conflict, policy, winner_turn, 1, 2);
-            else if (winner_grant == winner_turn)
-              add_choice(choice, conflict, policy, winner_grant, 1, 0);
-            else begin
-              add_choice(choice, conflict, policy, winner_grant, 1, 1);
-              add_choice(choice, conflict, policy, winner_turn, 1, 2);
-            end
-          end else if (can0)
-            add_choice(choice, conflict, policy, 0, 0, rr_policy);
-          else if (can1)
-            add_choice(choice, conflict, policy, 1, 0, rr_policy);
-          else
-            add_choice(choice, conflict, policy, -1, 0, rr_policy);
+          if (can0 && can1) pick = 1 - rr_last;
+          else if (can0) pick = 0;
+          else if (can1) pick = 1;
+          else pick = -1;
+          seen = 0;
+          foreach (choice[i])
+            if (choice[i] == pick)
+              seen = 1;
+          if (!seen)
+            choice.push_back(pick);
         end
       count = choice.size();
       for (int i = 0; i < count; i++) begin
         twin = (i == count - 1) ? this : copy();
-        twin.rr_policy = policy[i];
-        twin.apply_edge(p, choice[i], conflict[i]);
+        twin.apply_edge(p, choice[i]);
         successors.push_back(twin);
       end
-    endfunction
-
-    function void add_choice(ref int choice [$], ref int conflict [$], ref int policy [$], input int c, input int k,
-                             input int pol);
-      foreach (choice[i])
-        if (choice[i] == c && conflict[i] == k && policy[i] == pol)
-          return;
-      choice.push_back(c);
-      conflict.push_back(k);
-      policy.push_back(pol);
     endfunction
 
     // RESET EDGES
@@ -923,28 +884,25 @@ package rename_model_pkg;
       fill_ctrl1 = '0;
     endfunction
 
-    function void finish_reset(port_sample_t p, int phase);
+    function void finish_reset(port_sample_t p);
       edge_no++;
       in_reset = 0;
       reset_end = edge_no;
       reset_state();
       advance_fill_ctrl_only();
-      epoch_phase = phase;
-      epoch_first = 1;
-      epoch_left = epoch_length + phase;
+      epoch_left = epoch_active_length;
       epoch_elapsed = 0;
       predict();
       expect_parity = (edge_no >= reset_start + 2) ? 0 : -1;
     endfunction
 
     // ONE FUNCTIONAL EDGE
-    function void apply_edge(port_sample_t p, int choice, int conflict);
+    function void apply_edge(port_sample_t p, int choice);
       int m;
       int t;
       m = edge_no + 1;
       edge_no = m;
       hide_head = 0;
-      dropped_output = 0;
       renamed_now = -1;
 
       // dispatch
@@ -954,8 +912,6 @@ package rename_model_pkg;
       // rename
       if (choice >= 0) begin
         rename_group(choice, m);
-        if (conflict)
-          rr_turn = 1 - choice;
         rr_last = choice;
       end
 
@@ -982,7 +938,8 @@ package rename_model_pkg;
         move_valid = 0;
         for (int i = 0; i < 2; i++)
           for (int r = 0; r < 7; r++)
-            cap[i][r] = move_cap[i][r];
+            if (move_write[r])
+              cap[i][r] = move_cap[i][r];
       end
       config_edge(p, m);
 
@@ -1148,6 +1105,8 @@ package rename_model_pkg;
       walking = m < walk_until;
       advance_commit_queue(1, m);
       deadline = walking ? m + 4 + 2 * commit_high : m + 2 + commit_high;
+      if (deadline > commit_done_by[t])
+        commit_done_by[t] = deadline;
       if (!row_live[row] || row_gid[row] < 0) begin
         if (message == "")
           message = $sformatf("bench: commit of row %0d, which holds no group", row);
@@ -1160,6 +1119,7 @@ package rename_model_pkg;
       for (int s = 0; s < 4; s++)
         if (d.uop_valid[s] && p.commit_mask[s])
           retired++;
+      adding_commit = 1;
       if (!groups[index].hb_bad) begin
         for (int s = 0; s < 4; s++)
           if (d.uop_valid[s] && d.dst_valid[s]) begin
@@ -1175,6 +1135,7 @@ package rename_model_pkg;
       add_pending(RES_FP, t, groups[index].need[RES_FP], m + 2, deadline);
       add_pending(RES_ROB, t, 1, m + 2, deadline);
       add_pending(PEND_COMMIT_COUNT, t, retired, m + 2, deadline);
+      adding_commit = 0;
       row_live[row] = 0;
       row_gid[row] = -1;
       row_free_early[row] = m + 2;
@@ -1211,6 +1172,8 @@ package rename_model_pkg;
         branch_seq = groups[branch_gid % GROUP_RING].seq;
       end
 
+      delay_commits(m);
+
       // drop the thread's groups from both queues
       flush_full_queue[t] = input_queue[t].size() >= 2;
       input_queue[t].delete();
@@ -1220,7 +1183,6 @@ package rename_model_pkg;
         index = output_queue[i] % GROUP_RING;
         if (groups[index].thread == t) begin
           groups[index].dropped = 1;
-          dropped_output++;
           add_pending(RES_ISSUE, t, groups[index].need[RES_ISSUE], m + 1, m + 2);
           add_pending(RES_LOAD, t, groups[index].need[RES_LOAD], m + 1, m + 2);
           add_pending(RES_STORE, t, groups[index].need[RES_STORE], m + 1, m + 2);
@@ -1255,7 +1217,7 @@ package rename_model_pkg;
         for (int e = 0; e < 64; e++)
           map[t][e] = retire_map[t][e];
         hold_min[t] = m + 2;
-        hold_max[t] = m + 4;
+        hold_max[t] = (commit_done_by[t] <= m) ? m + 2 : m + 4;
       end else if (groups[branch_gid % GROUP_RING].ckpt_bad) begin
         add_pending(PEND_CKPT_ERROR, t, 1, m + 2, m + 3);
         hold_await[t] = branch_gid;
@@ -1267,6 +1229,24 @@ package rename_model_pkg;
         hold_min[t] = m + 3;
         hold_max[t] = m + 3;
       end
+    endfunction
+
+    // Commits already queued take turns with the walk that this flush starts, so each can finish up to two
+    // history-buffer reads later than its bound at take.
+    function void delay_commits(int m);
+      foreach (pending[i])
+        if (pending[i].from_commit && pending[i].deadline > m)
+          pending[i].deadline += 2;
+      for (int c = 0; c < 2; c++)
+        for (int tag = 0; tag < 256; tag++)
+          if (!tag_live[c][tag] && tag_free_late[c][tag] > m)
+            tag_free_late[c][tag] += 2;
+      for (int r = 0; r < 64; r++)
+        if (!row_live[r] && row_free_late[r] > m)
+          row_free_late[r] += 2;
+      for (int t = 0; t < 2; t++)
+        if (commit_done_by[t] > m)
+          commit_done_by[t] += 2;
     endfunction
 
     function void free_checkpoint(int c, int m);
@@ -1319,9 +1299,10 @@ package rename_model_pkg;
     function void release_checkpoint(int t, int c, int m);
       if (!ckpt_live[c] || ckpt_owner[c] != t)
         return;
+      // Like every release, this one is applied one edge after it is sampled.
       ckpt_live[c] = 0;
-      ckpt_free_early[c] = m;
-      ckpt_free_late[c] = m;
+      ckpt_free_early[c] = m + 1;
+      ckpt_free_late[c] = m + 1;
       add_pending(RES_CKPT, t, 1, m + 1, m + 1);
       ckpt_gid[c] = -1;
       ckpt_owner[c] = -1;
@@ -1352,7 +1333,6 @@ package rename_model_pkg;
       epoch_active_length = epoch_length < 16 ? 16 : epoch_length;
       epoch_left = epoch_active_length;
       epoch_elapsed = 0;
-      epoch_first = 0;
       if (!control[0])
         return;
       favoured = control[1];
@@ -1362,6 +1342,8 @@ package rename_model_pkg;
       for (int t = 0; t < 2; t++)
         for (int r = 0; r < 7; r++)
           move_cap[t][r] = cap[t][r];
+      foreach (move_write[r])
+        move_write[r] = 0;
       if (count < target) begin
         k = 1 + (10 * (target - count)) / target;
         if (k > 10) k = 10;
@@ -1372,6 +1354,7 @@ package rename_model_pkg;
               amount = cap[other][r] - floor_level[other][r];
             move_cap[other][r] = cap[other][r] - amount;
             move_cap[favoured][r] = cap[favoured][r] + amount > 255 ? 255 : cap[favoured][r] + amount;
+            move_write[r] = amount != 0;
           end
       end else begin
         for (int r = 0; r < 7; r++)
@@ -1381,6 +1364,7 @@ package rename_model_pkg;
               amount = cap[favoured][r] - floor_level[favoured][r];
             move_cap[favoured][r] = cap[favoured][r] - amount;
             move_cap[other][r] = cap[other][r] + amount > 255 ? 255 : cap[other][r] + amount;
+            move_write[r] = amount != 0;
           end
       end
       move_valid = 1;
@@ -1464,11 +1448,9 @@ package rename_model_pkg;
       else if (address == 'h28) target = data & 'hffff;
       else if (address == 'h29) begin
         epoch_length = data & 'hffff;
-        if (epoch_policy == 2) begin
-          epoch_active_length = epoch_length < 16 ? 16 : epoch_length;
-          epoch_left = epoch_active_length + (epoch_first ? epoch_phase : 0) - epoch_elapsed;
-          if (epoch_left < 1) epoch_left = 1;
-        end
+        epoch_active_length = epoch_length < 16 ? 16 : epoch_length;
+        epoch_left = epoch_active_length - epoch_elapsed;
+        if (epoch_left < 1) epoch_left = 1;
       end else if (address == 'h2A) control = data & 3;
       else if (address == 'h2B) inject = data & 3;
       else if (address == 'h46 && data[0]) status_flag = 0;
@@ -1531,9 +1513,7 @@ package rename_model_pkg;
       int maybe;
       expect_defined = 1;
       for (int t = 0; t < 2; t++) begin
-        expect_decode_ready[t] = input_queue[t].size() <= 1;
-        if (flush_full_queue[t])
-          expect_decode_ready[t] = -1;
+        expect_decode_ready[t] = input_queue[t].size() <= 1 && !flush_full_queue[t];
         flush_full_queue[t] = 0;
       end
       if (commit_high <= 1) expect_commit_ready = 1;
@@ -1558,6 +1538,23 @@ package rename_model_pkg;
              edge_no >= walk_until;
     endfunction
 
+    function int oldest_group();
+      int oldest;
+      oldest = FAR;
+      for (int t = 0; t < 2; t++)
+        if (input_queue[t].size() > 0 && input_queue[t][0] < oldest)
+          oldest = input_queue[t][0];
+      if (output_queue.size() > 0 && output_queue[0] < oldest)
+        oldest = output_queue[0];
+      for (int r = 0; r < 64; r++)
+        if (row_live[r] && row_gid[r] >= 0 && row_gid[r] < oldest)
+          oldest = row_gid[r];
+      for (int c = 0; c < 32; c++)
+        if (ckpt_live[c] && ckpt_gid[c] >= 0 && ckpt_gid[c] < oldest)
+          oldest = ckpt_gid[c];
+      return oldest;
+    endfunction
+
     function bit checkpoint_free_for_sure(int t, int c);
       return !ckpt_live[c] && unknown_ckpt == 0;
     endfunction
@@ -1565,9 +1562,17 @@ package rename_model_pkg;
     function int signature();
       int value;
       value = edge_no;
-      foreach (input_queue[0][i]) value = value * 31 + input_queue[0][i];
-      foreach (input_queue[1][i]) value = value * 37 + input_queue[1][i];
-      foreach (output_queue[i]) value = value * 31 + output_queue[i];
+      for (int i = 0; i < input_queue[0].size(); i++)
+        value = value * 31 + input_queue[0][i];
+      for (int i = 0; i < input_queue[1].size(); i++)
+        value = value * 37 + input_queue[1][i];
+      foreach (output_queue[i])
+        value = value * 31 + output_queue[i] * 7 + groups[output_queue[i] % GROUP_RING].rename_edge +
+                groups[output_queue[i] % GROUP_RING].hb_bad * 3 + groups[output_queue[i] % GROUP_RING].ckpt_bad * 5;
+      foreach (response_queue[i])
+        value = value * 29 + int'(response_queue[i].low) * 3 + int'(response_queue[i].high);
+      if (inflight_valid)
+        value = value * 29 + int'(inflight.low) * 3 + int'(inflight.high);
       for (int t = 0; t < 2; t++)
         for (int r = 0; r < 7; r++)
           value = value * 17 + occupancy[t][r] * 3 + cap[t][r];
@@ -1576,11 +1581,17 @@ package rename_model_pkg;
       value = value * 11 + commit_low * 3 + commit_high;
       value = value * 11 + hold_min[0] + 3 * hold_min[1] + 5 * hold_max[0] + 7 * hold_max[1] + hold_await[0] +
               hold_await[1];
-      value = value * 11 + rr_policy * 9 + rr_last * 3 + rr_turn;
-      value = value * 11 + epoch_left * 5 + epoch_policy + epoch_phase * 3;
+      value = value * 11 + rr_last;
+      value = value * 11 + epoch_left;
       value = value * 11 + unknown_int + unknown_fp * 3 + unknown_row * 5 + unknown_ckpt * 7;
       value = value * 11 + status_flag + inject * 2 + response_queue.size() * 5 + inflight_valid * 7;
-      value = value * 11 + (move_valid ? move_edge : 0) + dropped_output * 3 + flush_full_queue[0] + flush_full_queue[1] * 2;
+      value = value * 11 + (move_valid ? move_edge : 0) + flush_full_queue[0] + flush_full_queue[1] * 2;
+      for (int t = 0; t < 2; t++)
+        value = value * 7 + run_low[t] * 5 + run_high[t] * 3 + last_low[t] * 11 + last_high[t] + commit_done_by[t];
+      value = value * 7 + ckpt_errors * 3 + hb_errors;
+      if (move_valid)
+        for (int r = 0; r < 7; r++)
+          value = value * 7 + move_cap[0][r] * 3 + move_cap[1][r] + move_write[r];
       return value;
     endfunction
 

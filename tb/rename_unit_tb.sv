@@ -176,6 +176,8 @@ module rename_unit_tb;
   int    states_peak;
   bit    release_beside_flush;
   int    stale_release [2][$];
+  int    ready_branches [$];
+  int    any_order_percent;
 
   // BENCH STATE
   int    cycle;
@@ -489,6 +491,7 @@ module rename_unit_tb;
     int t;
     int pick;
     int flush_done;
+    int resolved;
     int amount;
     bit thread_flushed [2];
 
@@ -547,26 +550,32 @@ module rename_unit_tb;
         probe_flush_edge = cycle;
       end
     end
-    for (t = 0; t < 2; t++)
+    // Branches resolve oldest first, or in any order, so that a flush can leave older checkpoints live.
+    for (t = 0; t < 2; t++) begin
+      ready_branches.delete();
       for (int i = 0; i < taken[t].size(); i++)
-        if (taken[t][i].ckpt >= 0 && taken[t][i].state == 0 && cycle - taken[t][i].taken_cycle >= resolve_delay &&
-            !thread_flushed[t]) begin
-          if (!flush_valid && chance(mispredict_percent)) begin
-            flush_valid = 1'b1;
-            flush_thread = t;
-            flush_kind = 1'b0;
-            flush_checkpoint = taken[t][i].ckpt;
-            flush_rob_row = taken[t][i].row;
-            thread_flushed[t] = 1;
-            apply_branch_flush(t, i);
-          end else if (!release_checkpoint_valid[t] && !thread_flushed[t]) begin
-            release_checkpoint_valid[t] = 1'b1;
-            release_checkpoint[5 * t +: 5] = taken[t][i].ckpt;
-            taken[t][i].state = 1;
-            taken[t][i].state_cycle = cycle;
-          end
-          break;
+        if (taken[t][i].ckpt >= 0 && taken[t][i].state == 0 && cycle - taken[t][i].taken_cycle >= resolve_delay)
+          ready_branches.push_back(i);
+      if (ready_branches.size() > 1 && chance(any_order_percent))
+        ready_branches[0] = ready_branches[$urandom % ready_branches.size()];
+      if (ready_branches.size() > 0 && !thread_flushed[t]) begin
+        resolved = ready_branches[0];
+        if (!flush_valid && chance(mispredict_percent)) begin
+          flush_valid = 1'b1;
+          flush_thread = t;
+          flush_kind = 1'b0;
+          flush_checkpoint = taken[t][resolved].ckpt;
+          flush_rob_row = taken[t][resolved].row;
+          thread_flushed[t] = 1;
+          apply_branch_flush(t, resolved);
+        end else if (!release_checkpoint_valid[t]) begin
+          release_checkpoint_valid[t] = 1'b1;
+          release_checkpoint[5 * t +: 5] = taken[t][resolved].ckpt;
+          taken[t][resolved].state = 1;
+          taken[t][resolved].state_cycle = cycle;
         end
+      end
+    end
     for (t = 0; t < 2; t++)
       if (stale_release[t].size() > 0 && !thread_flushed[t] && !release_checkpoint_valid[t]) begin
         release_checkpoint_valid[t] = 1'b1;
@@ -624,13 +633,13 @@ module rename_unit_tb;
     // decode
     decode_valid = 1'b0;
     g = make_group($urandom % 2);
-    if (probe_pending == 2 && decode_on[probe_thread] && !thread_flushed[probe_thread]) begin
+    if (probe_pending == 2 && decode_on[probe_thread]) begin
       g = make_group(probe_thread);
       decode_valid = 1'b1;
     end else begin
       pick = (cycle % 2 == 0) ? 0 : 1;
-      if (!decode_on[pick] || decode_ready[pick] !== 1'b1 || thread_flushed[pick]) pick = 1 - pick;
-      if ((decode_on[pick] && chance(decode_percent) || first_after_reset) && !thread_flushed[pick]) begin
+      if (!decode_on[pick] || decode_ready[pick] !== 1'b1) pick = 1 - pick;
+      if (decode_on[pick] && chance(decode_percent) || first_after_reset) begin
         g = make_group(pick);
         decode_valid = 1'b1;
       end
@@ -677,6 +686,9 @@ module rename_unit_tb;
       after_reset_transfers += (decode_valid && decode_ready[decode_thread] === 1'b1) +
                                (config_req_valid && config_req_ready === 1'b1) + flush_valid + fill_in[576];
     if (decode_valid && decode_ready[decode_thread] === 1'b1) begin
+      foreach (states[i])
+        if (states[i].oldest_group() <= next_gid - GROUP_RING)
+          report_error($sformatf("bench: group %0d still held when its ring entry is reused", next_gid - GROUP_RING));
       group_table[next_gid % GROUP_RING] = driven_group();
       sample.decode_gid = next_gid;
       decode_edge[next_gid] = cycle;
@@ -861,6 +873,7 @@ module rename_unit_tb;
     release_beyond = 0;
     release_beside_flush = 0;
     resolve_delay = 4;
+    any_order_percent = 30;
     mispredict_percent = 0;
     thread_flush_per_mille = 0;
     resp_ready_percent = 80;
@@ -995,7 +1008,7 @@ module rename_unit_tb;
     window_start = cycle + 20;
     window_end = cycle + 220;
     wait_cycles(230);
-    $display("CHECK %-32s %0d alone, %0d beside capped thread 0", "thread 1 groups per window", alone,
+    $display("CHECK %s: %0d alone, %0d beside capped thread 0", "thread 1 groups per window", alone,
              window_groups[1]);
     if (window_groups[1] < alone - 2)
       report_error("thread 1 slowed down beside a capped thread 0");
@@ -1033,13 +1046,49 @@ module rename_unit_tb;
       config_read(r);
       config_read(8 + r);
     end
+
+    // thread 0 takes the priority, with a new epoch length in mid-epoch
+    config_write('h28, 150);
+    config_write('h2A, 1);
+    config_write('h29, 48);
+    wait_config();
+    for (int e = 0; e < 4; e++) begin
+      wait_cycles(60);
+      for (int r = 0; r < 7; r++) begin
+        config_read(r);
+        config_read(8 + r);
+      end
+      config_read('h41);
+      config_read('h42);
+      wait_config();
+    end
+
+    // thread 0 above target with its caps one above their floors, so that its room and not the delta
+    // bounds each move
+    config_write('h28, 0);
+    for (int r = 0; r < 7; r++)
+      config_write(r, 3 + r % 2);
+    wait_config();
+    wait_cycles(60);
+    for (int r = 0; r < 7; r++) begin
+      config_read(r);
+      config_read(8 + r);
+    end
+    wait_config();
+
+    // Floors of 3 can leave a four-uop group below its cap for good, so the caps go back before the drain.
+    config_write('h2A, 0);
+    for (int r = 0; r < 7; r++) begin
+      config_write(r, reset_cap_of(r));
+      config_write(8 + r, reset_cap_of(r));
+    end
+    wait_config();
     drain();
     read_counters(1);
   endtask
 
   function automatic int reset_cap_of(int r);
-    int pools [7] = '{128, 64, 64, 64, 48, 32, 32};
-    return pools[r] / 2;
+    return reset_cap(r);
   endfunction
 
   task automatic run_config();
@@ -1141,6 +1190,14 @@ module rename_unit_tb;
     dispatch_percent = 100;
     release_percent = 100;
     wait_cycles(1200);
+
+    // every checkpoint in use by both threads, resolved in any order
+    branch_percent = 100;
+    resolve_delay = 60;
+    any_order_percent = 70;
+    mispredict_percent = 10;
+    commit_delay = 4;
+    wait_cycles(500);
     drain();
     read_counters(1);
   endtask
@@ -1188,6 +1245,14 @@ module rename_unit_tb;
     dst_percent = 100;
     fp_percent = 0;
     wait_cycles(400);
+
+    // every FP rename register in use, then groups of four FP destinations
+    fp_percent = 100;
+    commit_delay = 40;
+    wait_cycles(300);
+    commit_delay = 2;
+    fp_percent = 60;
+    wait_cycles(150);
     drain();
     read_counters(1);
   endtask
@@ -1207,8 +1272,14 @@ module rename_unit_tb;
       mispredict_percent = $urandom % 40;
       thread_flush_per_mille = $urandom % 20;
       resp_ready_percent = 30 + $urandom % 71;
+      any_order_percent = $urandom % 80;
       if (chance(50))
         config_write($urandom % 16, 8 + $urandom % 60);
+      if (chance(40)) begin
+        config_write('h29, 16 + $urandom % 80);
+        config_write('h28, $urandom % 300);
+        config_write('h2A, 1 + 2 * ($urandom % 2));
+      end
       config_read($urandom % 'h48);
       if (chance(30))
         config_write('h2B, 1 + $urandom % 2);
@@ -1262,8 +1333,8 @@ module rename_unit_tb;
     names[CAT_RESET] = "outputs in reset";
     if (states.size() > 0)
       for (int c = 0; c < CAT_COUNT; c++)
-        $display("CHECK %-32s %0d", names[c], states[0].checks[c]);
-    $display("CHECK %-32s %0d", "drained counters at zero", drain_zero_checks);
+        $display("CHECK %s: %0d", names[c], states[0].checks[c]);
+    $display("CHECK %s: %0d", "drained counters at zero", drain_zero_checks);
     $display("NOTE model hypotheses at most %0d", states_peak);
     if (test_name == "workload") begin
       rate = real'(window_uops) / real'(window_end - window_start);
@@ -1275,17 +1346,17 @@ module rename_unit_tb;
       if (restore_worst > 4 || restore_count == 0) report_error("restore latency above 4 or not measured");
     end
     if (test_name == "flush" || test_name == "workload")
-      $display("CHECK %-32s %0d (worst %0d)", "restore latency probes", restore_count, restore_worst);
+      $display("CHECK %s: %0d (worst %0d)", "restore latency probes", restore_count, restore_worst);
     if (test_name == "flush" && restore_worst > 4)
       report_error($sformatf("restore latency %0d above 4", restore_worst));
     if (test_name == "back_to_back") begin
-      $display("CHECK %-32s %0d missed cycles", "one group per cycle", back_to_back_misses);
+      $display("CHECK %s: %0d missed cycles", "one group per cycle", back_to_back_misses);
       if (back_to_back_misses > 0) report_error("thread 0 did not dispatch a group every cycle");
     end
     if (test_name == "reset")
-      $display("CHECK %-32s %0d", "transfers just after reset", after_reset_transfers);
+      $display("CHECK %s: %0d", "transfers just after reset", after_reset_transfers);
     if (test_name == "caps")
-      $display("CHECK %-32s %0d groups of thread 1 in the last window", "capped thread beside stream", window_groups[1]);
+      $display("CHECK %s: %0d groups of thread 1 in the last window", "capped thread beside stream", window_groups[1]);
     if (errors == 0)
       $display("BENCH PASS");
     else

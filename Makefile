@@ -146,9 +146,9 @@ equivalence: $(BUILD)/global_place/global_place.odb
 	@tail -1 $(BUILD)/equiv.log
 
 # SIGN-OFF IN CI
-ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS)
-ci-early: $(BUILD)/global_place/global_place.odb
+ci-function: $(MACRO_POWER_VIEWS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function
+ci-early: $(BUILD)/global_place/global_place.odb $(MACRO_POWER_VIEWS)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place/global_place.def -j $(THREADS)
 check-floorplan: $(BUILD)/detail_place/detail_place.odb
 	$(CHECK_FLOORPLAN)
@@ -213,3 +213,8 @@ signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS)
 clean-flow:
 	rm -rf $(BUILD)
 include flow/handoff.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/run_ci.sh

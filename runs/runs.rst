@@ -5,7 +5,8 @@ Each row is one run of the flow on the whole design. Timing is the flow's own at
 reached: setup at SS and hold at FF, with ideal clocks up to detailed placement and the built tree
 after it, on estimated wires up to the clock tree, global routes at global route and extracted
 wires once routed. Overflow is in tracks after the last global route, DRC is the router's count,
-and area is the standard-cell and macro area with its utilization. Runs 002 to 006 ran on the
+and area is the standard-cell and macro area with its utilization. Run 006 gives sign-off's own
+figures, on extracted parasitics at SS and FF. Runs 002 to 006 ran on the
 working tree after commit 4a56328, with the clock tree, routing and finishing scripts of this
 record and the RTL as it stood at the time of each run.
 
@@ -69,12 +70,12 @@ record and the RTL as it stood at the time of each run.
    * - 006
      - 4a56328 and flow
      - sign-off
-     - +34.4
+     - +52.7
      - 0
-     - +7.8
+     - +7.6
      - 39
      - 0
-     - 10,917 (55%)
+     - 10,820 (55%)
 
 Records of the runs that decided something:
 

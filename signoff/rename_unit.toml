@@ -18,13 +18,17 @@ sdc = ["constraints/rename_unit_func.sdc"]
 name = "shift"
 sdc = ["constraints/rename_unit_shift.sdc"]
 
+# The kit's timing views without their power (make macro-views), since the specification gives each
+# macro's power for the IR analysis and [power] adds it.
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
+lib = { typical = "build/flow/macros/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+lib = { typical = "build/flow/macros/fakeregfile_64x64.lib" }
 
 [[inserted]]
 hold = { scan_enable = 0 }

@@ -361,17 +361,18 @@ Placement
   allocation in the middle, and the history buffer, commit and walk logic and the output queue toward the east edge.
 * All signal pins of both macros lie on one vertical edge in M4, which is the west edge in R0. Macros are therefore
   placed in R0 or MY only, with the pin edge toward the logic that the macro serves.
-* No macro's pin edge faces another macro. The checkpoint macros stand in stacks of two or three (33.6 or 50.4 um
-  tall) beside the map flops, with their pin edges toward the map and channels of at least 8 um for pin access and hold
-  buffers. Between the two fill bands about 90 um of height remains, so a column holds at most five macros (84 um),
-  and the twelve macros need at least three columns.
-* Each column must face map flops, so the map flops stand in two groups. The integer entries (words 0 to 5) have a
-  stack of three on each side, and so have the FP entries (words 6 to 11). The two inner stacks stand back to back.
-  The congestion map of the first floorplan checks the nets that cross them.
-* The two history-buffer macros stand east of the map, between allocation and the commit logic.
+* No macro's pin edge faces the back of another macro. Between the two fill bands about 90 um of height remains. With
+  channels of at least 8 um for pin access and hold buffers, a column holds two stacks of two checkpoint macros
+  (33.6 um each), so the twelve macros need three columns.
+* Eight checkpoint macros form a spine at 0.4 of the core width: two columns back to back, the west one in R0 with its
+  pins facing west and the east one in MY facing east, with map flops on both sides. The other four stand in an outer
+  west column in MY, facing east across the map flops toward the spine's west column. Pin edges face each other only
+  across the map, never a macro's back.
+* The two history-buffer macros stand one above the other east of the map, both in R0 facing west toward allocation,
+  with a macro channel between them. Side by side, one would face the other's back.
 * Stage 1 of the fill pipe takes a band along the north edge and stage 2 a band along the south edge. A stage holds
-  600 scan flops (218.7 um2). A band of 8 rows (2.16 um) over the 190 um width is then 53% filled by flops, which
-  leaves room for the clock gates and buffers.
+  600 scan flops (218.7 um2). A band of 10 rows (2.7 um) over the 198.7 um core width is then 41% filled by flops,
+  which leaves room for the clock gates and buffers. Each band is a fence that holds its stage alone.
 * Bit ``i`` of the fill bus enters and leaves at the same x, at an average pitch of 0.32 um. The bus routes on M5 and
   M7 across the block and over the macros, whose obstructions stop at M4.
 

@@ -1,6 +1,7 @@
 // Checkpoint store: 32 map snapshots with parity in twelve register files, and the checkpoints' owners.
 module rename_checkpoint_store (
   input  logic          clk,
+  input  logic          rst_n,
   input  logic          reset_n,
   input  logic          scan_enable,
 
@@ -265,6 +266,7 @@ module rename_checkpoint_store (
 
     rename_regfile_32x46 u_regfile (
       .clk           (clk),
+      .rst_n         (rst_n),
       .read_enable   (restore_read),
       .read_address  (flush_checkpoint),
       .read_data     (read_word),

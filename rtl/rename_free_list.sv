@@ -43,6 +43,9 @@ module rename_free_list #(
   logic [4*TAG_WIDTH-1:0] pick_next;
   logic [2:0]             pick_count_next;
   logic [2:0]             pop;
+  logic [1:0]             first_bank;       // bank whose offer queues first
+  logic [1:0]             first_option [3];
+  logic [1:0]             first_bank_next;
 
   // RESET CONTENTS
   // The pick queue starts with FIRST_FREE to FIRST_FREE+3 and the offers with the next four, one from each bank.
@@ -105,12 +108,19 @@ module rename_free_list #(
   end
 
   // PICK QUEUE REFILL
-  // The offers queue up behind the held picks in bank order; pop shifts the joined list.
+  // The offers queue up behind the held picks, and pop shifts the joined list. The order of the banks turns
+  // past every offer taken. A fixed order takes more often from the first bank than tags come back to it,
+  // so that bank runs empty and a group of four destinations then waits a cycle for its tags.
   always_comb begin
+    logic [1:0] turn_bank;
     offer_count = '0;
     for (int number = 0; number < 4; number++) begin
-      offer_rank[number] = offer_count;
-      offer_count = offer_count + 3'(offer_valid[number]);
+      offer_rank[number] = '0;
+    end
+    for (int turn = 0; turn < 4; turn++) begin
+      turn_bank = first_bank + 2'(turn);
+      offer_rank[turn_bank] = offer_count;
+      offer_count = offer_count + 3'(offer_valid[turn_bank]);
     end
     for (int position = 0; position < 4; position++) begin
       compact_offer[position] = '0;
@@ -157,9 +167,11 @@ module rename_free_list #(
       end
       left = 4'(pick_count) + 4'(offer_count) - 4'(pop_option[option]);
       count_option[option] = left > 4'd4 ? 3'd4 : left[2:0];
+      first_option[option] = first_bank;
       for (int number = 0; number < 4; number++) begin
         taken_option[option][number] = offer_valid[number]
                                        && 4'(pick_count) + 4'(offer_rank[number]) < 4'd4 + 4'(pop_option[option]);
+        first_option[option] = first_option[option] + 2'(taken_option[option][number]);
       end
     end
   end
@@ -169,16 +181,19 @@ module rename_free_list #(
       pick_next = pick_option[1];
       pick_count_next = count_option[1];
       offer_taken = taken_option[1];
+      first_bank_next = first_option[1];
       pop = pop_option[1];
     end else if (grant[1]) begin
       pick_next = pick_option[2];
       pick_count_next = count_option[2];
       offer_taken = taken_option[2];
+      first_bank_next = first_option[2];
       pop = pop_option[2];
     end else begin
       pick_next = pick_option[0];
       pick_count_next = count_option[0];
       offer_taken = taken_option[0];
+      first_bank_next = first_option[0];
       pop = pop_option[0];
     end
   end
@@ -186,11 +201,13 @@ module rename_free_list #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pick_count <= 3'd4;
+      first_bank <= '0;
       for (int position = 0; position < 4; position++) begin
         pick[position] <= TAG_WIDTH'(FIRST_FREE + position);
       end
     end else begin
       pick_count <= pick_count_next;
+      first_bank <= first_bank_next;
       for (int position = 0; position < 4; position++) begin
         pick[position] <= pick_next[position*TAG_WIDTH +: TAG_WIDTH];
       end

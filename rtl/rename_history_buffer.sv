@@ -1,6 +1,7 @@
 // History buffer: one row per ROB row in two register files, holding each slot's destination and tags.
 module rename_history_buffer (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        reset_n,
   input  logic        scan_enable,
 
@@ -92,6 +93,7 @@ module rename_history_buffer (
 
     rename_regfile_64x64 u_regfile (
       .clk           (clk),
+      .rst_n         (rst_n),
       .read_enable   (read_enable),
       .read_address  (read_row),
       .read_data     (read_word),

@@ -334,6 +334,7 @@ module rename_unit #(
 
   rename_checkpoint_store u_checkpoint_store (
     .clk                      (clk),
+    .rst_n                    (rst_n),
     .reset_n                  (reset_n),
     .scan_enable              (scan_enable),
     .prepick_valid            (checkpoint_prepick_valid),
@@ -379,6 +380,7 @@ module rename_unit #(
 
   rename_history_buffer u_history_buffer (
     .clk                 (clk),
+    .rst_n               (rst_n),
     .reset_n             (reset_n),
     .scan_enable         (scan_enable),
     .write               (|grant),

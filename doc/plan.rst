@@ -268,31 +268,36 @@ assert this.
 Checkpoint row
 ~~~~~~~~~~~~~~
 
-A checkpoint id selects the same row in all twelve macros, which give 12 x 46 = 552 bits for the 512 map bits. Map bit
-``i`` is ``8 * e + b`` for bit ``b`` of entry ``e``. The integer entries (map bits 0 to 255) fill words 0 to 5 and the
-FP entries (256 to 511) fill words 6 to 11. Each half of the map then connects to six macros.
+A checkpoint id selects the same row in all twelve macros, which give 12 x 46 = 552 bits for the 512 snapshot bits.
+Snapshot bit ``8 * e + b`` is bit ``b`` of map entry ``e``, so the integer entries take bits 0 to 255 and the FP
+entries bits 256 to 511. Bit 7 of an FP entry is always clear. It is stored and covered by parity like any other bit,
+and the restore drops it. The snapshot fills the words in order, and the spare columns hold parity, so every column
+is used.
 
 .. list-table::
    :header-rows: 1
 
    * - words
-     - map bits per word
-     - word bits used
-   * - 0 to 3, 6 to 9
-     - 43
-     - [42:0] map bits in order, [45] parity
-   * - 4, 5, 10, 11
-     - 42
-     - [41:0] map bits in order, [45] parity
+     - snapshot bits
+     - word bits
+   * - 0 to 7
+     - 43 each, bits 0 to 343
+     - [42:0] snapshot bits in order, [45:43] parity
+   * - 8 to 11
+     - 42 each, bits 344 to 511
+     - [41:0] snapshot bits in order, [45:42] parity
 
-Each half holds 4 x 43 + 2 x 42 = 256 bits. Bit 45 of each word is the even parity of its map bits. The other spare
-bits are written as zero and not checked. Error injection of a checkpoint inverts map bit 0, which lies in word 0.
+Word ``w`` starts at snapshot bit ``43 * w`` for ``w`` up to 7 and at ``344 + 42 * (w - 8)`` above. The integer
+entries end in word 5, which also holds the first two FP bits. In a word with ``n`` parity bits, parity bit ``k`` is
+the even parity of the snapshot bits whose column modulo ``n`` is ``k``, so neighbouring bits fall under different
+parity bits. A restore fails when any parity bit of any word disagrees. Error injection of a checkpoint inverts
+snapshot bit 0 (bit 0 of word 0) after its parity has been formed.
 
 History-buffer row
 ~~~~~~~~~~~~~~~~~~
 
-The ROB row number addresses both macros, which give a 128-bit row. Each uop slot takes 23 bits and each macro word
-holds two slots, 92 bits in all.
+The ROB row number addresses both macros, which give a 128-bit row. Each uop slot takes 23 bits and eight parity
+bits, and each macro word holds two slots: slots 0 and 1 in macro 0, slots 2 and 3 in macro 1.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +305,9 @@ holds two slots, 92 bits in all.
    * - bits of a slot field
      - content
    * - [0]
-     - destination valid
-   * - [1]
      - FP destination
+   * - [1]
+     - destination written (a valid uop with a valid destination)
    * - [6:2]
      - destination index
    * - [14:7]
@@ -310,10 +315,26 @@ holds two slots, 92 bits in all.
    * - [22:15]
      - new tag
 
-Macro 0 holds slot 0 in bits [22:0] and slot 1 in bits [45:23]. Macro 1 holds slots 2 and 3 the same way. Bit 63 of
-each word is the even parity of bits [45:0], and bits [62:46] are written as zero. Error injection of the history
-buffer inverts the parity bit of macro 0. The destination counts of a row are kept in the ROB row list, and a row with
-bad parity still returns its occupancy.
+.. list-table::
+   :header-rows: 1
+
+   * - bits of a macro word
+     - content
+   * - [22:0]
+     - first slot (0 or 2)
+   * - [45:23]
+     - second slot (1 or 3)
+   * - [53:46]
+     - parity of the first slot
+   * - [61:54]
+     - parity of the second slot
+   * - [63:62]
+     - zero, never read
+
+Parity bit ``k`` of a slot is the even parity of the slot bits whose position modulo 8 is ``k``. A row fails when any
+of its 32 parity bits disagrees. Error injection of the history buffer inverts parity bit 0 of slot 0, which is bit 46
+of macro 0. The destination counts of a row are kept in the ROB row list, and a row with bad parity still returns its
+occupancy.
 
 Clocks, reset, modes and scan
 -----------------------------

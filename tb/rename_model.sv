@@ -1592,6 +1592,18 @@ package rename_model_pkg;
       if (move_valid)
         for (int r = 0; r < 7; r++)
           value = value * 7 + move_cap[0][r] * 3 + move_cap[1][r] + move_write[r];
+
+      // Twins that differ only in which tags are live or in a row's injected error go apart once the
+      // rows have committed, so these are part of the state too.
+      for (int c = 0; c < 2; c++)
+        for (int tag = 0; tag < 256; tag++)
+          value = value * 3 + tag_live[c][tag];
+      for (int t = 0; t < 2; t++)
+        for (int e = 0; e < 64; e++)
+          value = value * 5 + retire_map[t][e];
+      for (int r = 0; r < 64; r++)
+        if (row_live[r] && row_gid[r] >= 0)
+          value = value * 5 + groups[row_gid[r] % GROUP_RING].hb_bad * 2 + groups[row_gid[r] % GROUP_RING].ckpt_bad;
       return value;
     endfunction
 

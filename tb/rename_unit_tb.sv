@@ -205,7 +205,9 @@ module rename_unit_tb;
   int    zero_checks [$];
   int    forced_flush_kind;
   int    forced_flush_thread;
+  int    forced_flush_gid;          // branch flush of this group, or of the oldest unresolved branch when -1
   int    probe_gid;
+  bit    probe_flushes;
   int    probe_flush_edge;
   int    probe_thread;
   int    probe_pending;
@@ -528,13 +530,16 @@ module rename_unit_tb;
         flush_done = 1;
       end else begin
         for (int i = 0; i < taken[t].size() && !flush_done; i++)
-          if (taken[t][i].ckpt >= 0 && taken[t][i].state == 0) begin
+          if (taken[t][i].ckpt >= 0 && taken[t][i].state == 0 &&
+              (forced_flush_gid < 0 || taken[t][i].gid == forced_flush_gid)) begin
             flush_kind = 1'b0;
             flush_checkpoint = taken[t][i].ckpt;
             flush_rob_row = taken[t][i].row;
             apply_branch_flush(t, i);
             flush_done = 2;
           end
+        if (!flush_done && forced_flush_gid >= 0)
+          forced_flush_kind = -1;
       end
       if (flush_done == 1) begin
         flush_kind = 1'b1;
@@ -545,7 +550,7 @@ module rename_unit_tb;
         flush_thread = t;
         thread_flushed[t] = 1;
         forced_flush_kind = -1;
-        probe_pending = 1;
+        probe_pending = probe_flushes;
         probe_thread = t;
         probe_flush_edge = cycle;
       end
@@ -732,7 +737,9 @@ module rename_unit_tb;
     errors = 0;
     next_gid = 0;
     forced_flush_kind = -1;
+    forced_flush_gid = -1;
     probe_pending = 0;
+    probe_flushes = 1;
     restore_worst = 0;
     restore_count = 0;
     latency_worst = 0;
@@ -845,6 +852,12 @@ module rename_unit_tb;
     wait_cycles(8);
   endtask
 
+  task automatic read_occupancies();
+    for (int t = 0; t < 2; t++)
+      for (int r = 0; r < 7; r++)
+        config_read('h30 + 8 * t + r);
+  endtask
+
   task automatic read_counters(bit expect_zero);
     for (int t = 0; t < 2; t++)
       for (int r = 0; r < 7; r++)
@@ -880,12 +893,14 @@ module rename_unit_tb;
     fill_on = 1;
   endtask
 
-  task automatic force_flush(int kind, int thread);
+  task automatic force_flush(int kind, int thread, int gid = -1);
     forced_flush_kind = kind;
     forced_flush_thread = thread;
+    forced_flush_gid = gid;
     wait_cycles(1);
     while (forced_flush_kind >= 0)
       wait_cycles(1);
+    forced_flush_gid = -1;
   endtask
 
   task automatic run_workload();
@@ -948,6 +963,33 @@ module rename_unit_tb;
     drain();
     read_counters(1);
 
+    // Groups of four loads, then of mixed loads and stores, are dropped from a full output queue. Every entry
+    // that dispatch took is released at once, so the occupancy read back is mostly that of the queued groups,
+    // and a dropped group that returns a wrong count leaves it off for good.
+    traffic_defaults();
+    full_groups = 1;
+    branch_percent = 60;
+    release_percent = 100;
+    resolve_delay = 1000;
+    for (int i = 0; i < 4; i++) begin
+      memory_percent = (i < 2) ? 100 : 50;
+      decode_on[i % 2] = 1;
+      decode_on[1 - i % 2] = 0;
+      dispatch_percent = 100;
+      wait_cycles(20);
+      dispatch_percent = 0;
+      wait_cycles(8);
+      read_occupancies();
+      force_flush(unresolved_branches(i % 2) > 0 ? i / 2 : 1, i % 2);
+      wait_cycles(3);
+      read_occupancies();
+      dispatch_percent = 100;
+      wait_cycles(6);
+    end
+    resolve_delay = 4;
+    drain();
+    read_counters(1);
+
     // thread flush with queued commits during a walk of the other thread
     traffic_defaults();
     resolve_delay = 30;
@@ -976,6 +1018,89 @@ module rename_unit_tb;
     dispatch_percent = 60;
     wait_cycles(500);
     drain();
+    read_counters(1);
+
+    run_deep_flushes(16);
+  endtask
+
+  function automatic int unresolved_branches(int t);
+    int count;
+    count = 0;
+    foreach (taken[t][i])
+      if (taken[t][i].ckpt >= 0 && taken[t][i].state == 0)
+        count++;
+    return count;
+  endfunction
+
+  // Youngest unresolved branch of thread t that is older than group `limit_gid` and has an older unresolved
+  // branch of its own, or -1.
+  function automatic int branch_before(int t, int limit_gid);
+    int older;
+    int found;
+    older = 0;
+    found = -1;
+    foreach (taken[t][i])
+      if (taken[t][i].ckpt >= 0 && taken[t][i].state == 0 && taken[t][i].gid < limit_gid) begin
+        if (older > 0)
+          found = taken[t][i].gid;
+        older++;
+      end
+    return found;
+  endfunction
+
+  // Each round fills most of the ROB with one thread's groups, then flushes its branches from the youngest
+  // down while the oldest stays unresolved, so that every kept row a few groups older than a flushed branch
+  // is compared with it. Rounds end at different sequence numbers, so over the rounds the kept and
+  // squashed rows differ from the branch in many bits of their sequence numbers.
+  task automatic run_deep_flushes(int rounds);
+    int t;
+    int gid;
+    int limit;
+    int depth;
+    // Rows, tags and checkpoints run out in these rounds, so a flush here says nothing of the restore latency.
+    probe_flushes = 0;
+    set_caps(255);
+    traffic_defaults();
+    full_groups = 1;
+    dst_percent = 50;
+    branch_percent = 40;
+    dispatch_percent = 100;
+    release_percent = 100;
+    for (int round = 0; round < rounds; round++) begin
+      t = round % 2;
+      decode_on[t] = 1;
+      decode_on[1 - t] = 0;
+      decode_percent = 100;
+      resolve_delay = 1000;
+      commit_delay = 1000;
+      limit = 0;
+      depth = 40 + $urandom % 16;
+      while (taken[t].size() < depth && limit < 120) begin
+        wait_cycles(1);
+        limit++;
+      end
+
+      // Flushes walk down the ROB, and new groups take the rows that each walk frees before the next flush,
+      // so that a kept row that was freed is handed out again while it is still held.
+      gid = branch_before(t, next_gid);
+      while (gid >= 0) begin
+        force_flush(0, t, gid);
+        wait_cycles(6 + $urandom % 4);
+        gid = branch_before(t, gid);
+      end
+      decode_on[t] = 0;
+      wait_cycles(8);
+      read_occupancies();
+      wait_config();
+
+      // the oldest checkpoint is still valid: flush to it, or resolve the branches in any order
+      if (round % 4 < 2 && unresolved_branches(t) > 0)
+        force_flush(0, t);
+      any_order_percent = (round % 4 == 3) ? 70 : 0;
+      resolve_delay = 2;
+      commit_delay = 2;
+      drain();
+    end
     read_counters(1);
   endtask
 

@@ -204,10 +204,11 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 picture: $(BUILD)/picture/$(TOP).png
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, then the project's own checks. Both always run,
-# and either failing fails the target.
-signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS)
-	signoff run signoff/$(TOP).toml -j $(THREADS); status=$$?; \
+# The whole sign-off run on the final layout, which renews runs/signoff.csv, then the project's own
+# checks. Both always run, and either failing fails the target. The feed points follow the grid of
+# this build, since the outline moves with the netlist.
+signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS) signoff/power_sources.toml
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record; status=$$?; \
 	$(MAKE) -k checks || status=1; exit $$status
 
 clean-flow:

@@ -444,13 +444,22 @@ Power grid
 
 * M1 and M2 rails follow the rows. M5, M6 and M7 straps carry VDD and VSS, and the M5 straps cross the macros' M4
   supply pins.
+* The straps come in VDD and VSS pairs. M5 has a pair of 0.12 um straps every 5.4 um over the cells and every
+  2.16 um over the macros. M6 has a pair of 0.288 um straps every 10.8 um, centred in the core height so that the
+  last pair lies at the north edge. M7 has a pair of 0.544 um straps, the widest that the layer allows, every 8.1 um.
+  The M7 straps end at their last via to M6, so without a pair at the north edge they would stop short of the fill
+  band.
 * Over standard cells, M6 and M7 straps take at most 20% of their tracks. Tracks are 0.064 um apart on both layers. A
-  strap of width ``w`` blocks the tracks within its width plus spacing and half a wire on each side, ``(w + 0.096) /
-  0.064`` tracks. A 0.288 um strap blocks 6. A VDD and VSS pair every 4.32 um then takes 12 of 67.5 tracks (17.8%),
-  and the pair pitch must not fall below 3.84 um (20.0%). The share is measured on the routed design and reported with
-  the hand-off.
-* Feed points stand for the package redistribution layer. One is placed where an M7 strap of the net crosses the
-  40 um grid.
+  strap of width ``w`` blocks the tracks within its width plus the wide-metal spacing (0.072 um) and half a wire on
+  each side, ``(w + 0.176) / 0.064`` tracks. An M7 pair every 8.1 um then takes 22.5 of 126.6 tracks (17.8%), and its
+  pitch must not fall below 7.2 um (20.0%). An M6 pair every 10.8 um takes 14.5 of 168.8 (8.6%). The share is
+  measured on the routed design and reported with the hand-off.
+* Feed points stand for the package redistribution layer. One is placed wherever an M7 strap of the net crosses a
+  line of a 40 um grid centred on the core. The M7 straps run north to south, so the points lie on the two east-west
+  lines 20 um either side of the core's centre, two on each strap and 50 for each net.
+* The checkpoint spine sets the M7 pitch. Its macros draw about twelve times the power per area of the cell rows, and
+  the drop builds up along the M7 straps between the feed lines and the spine's outer macros. With one M7 pair every
+  10.8 um a single strap of each net crossed the spine and the drop there was 24 mV. With one every 8.1 um two do.
 
 The static drop is held to 3% of 0.7 V, 21 mV on each rail, measured from the feed points. The drop above them belongs
 to the chip's own budget. For the IR analysis each checkpoint macro draws 1.2 mW (1.71 mA) and each history-buffer
@@ -526,7 +535,7 @@ Names
      - ``FIGURE uops_per_cycle``, ``FIGURE rename_latency_cycles``, ``FIGURE restore_latency_cycles``
    * - testbench runs
      - ``+test=workload``, ``+test=reset``, ``+test=flush``, ``+test=caps``, ``+test=config``, ``+test=parity``,
-       ``+test=contend``, ``+test=backtoback``, ``+test=bank``
+       ``+test=contention``, ``+test=back_to_back``, ``+test=bank``
 
 Measured figures
 ----------------
@@ -539,10 +548,17 @@ The figures below are filled in from the runs named, and the estimates above are
    * - figure
      - value
    * - ``INT_RENAME_REGS`` at first synthesis
-     - Entered after the first synthesis.
+     - 128, the planned value (flow synthesis at commit 4a56328)
    * - cell count at first synthesis
-     - Entered after the first synthesis.
+     - 51,644 cells, 8,813 registers
+   * - ``INT_RENAME_REGS`` chosen
+     - 112. One synthesis per setting at commit b9522e0 gave 52,565, 52,126, 52,283, 52,553 and 52,756 cells at 96,
+       112, 128, 144 and 160. The spread lies within synthesis's own variation, so the setting moves the size little,
+       and 112 came nearest 50,000.
    * - RTL freeze commit
-     - Entered when the RTL is frozen.
-   * - outline (core width x height, utilization)
-     - Entered when the RTL is frozen, from the synthesized netlist.
+     - 296acb5. Later RTL changes need a reason from a report, a review or a failing test.
+   * - cell count at RTL freeze
+     - 52,508 cells (flow synthesis of the frozen RTL, run 009)
+   * - outline at RTL freeze
+     - core 199.26 x 99.63 um, die 203.58 x 103.95 um (core 2.16 um inside the die on every side); 47.98% with
+       7,831.2 um2 of cells (8,797 flops at scan flop area) and 1,693.9 um2 of macros (run 009)

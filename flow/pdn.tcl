@@ -19,12 +19,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD CELL GRID
 # The grid that stock blocks carry on M8 and M9 moves down to M6 and M7, which signals share, so
 # those straps are kept to a pitch that leaves most tracks for routing.
+# The M6 pairs are centred in the core height, so that the last pair lies near the north edge and the
+# M7 straps, which end at their last via to M6, reach over the north fill band.
+set m6_pair [expr {$m6_width + $m6_spacing}]
+set core_height [expr {$core_uy - $core_ly}]
+set m6_count [expr {int(floor(($core_height - $m6_pair) / $m6_pitch)) + 1}]
+set m6_offset [expr {($core_height - $m6_pair - ($m6_count - 1) * $m6_pitch) / 2}]
+if {$m6_offset < $m6_width} { set m6_offset [expr {$m6_offset + $m6_pitch / 2}] }
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -110,39 +118,47 @@ foreach layer {M6 M7} {
 }
 
 # FEED POINTS
-# One point a net at each node of a 40 um grid centred on the core, on that net's nearest M7 strap.
-# They stand for the package redistribution layer.
-set nodes {}
+# The package redistribution layer reaches the block wherever an M7 strap of a net crosses a line of
+# a 40 um grid centred on the core, so each net gets a point at every such crossing.
+set grid_lines {}
 foreach {from to} [list $core_lx $core_ux $core_ly $core_uy] {
     set count [expr {max(1, round(($to - $from) / $feed_grid))}]
     set centre [expr {($from + $to) / 2}]
-    lappend nodes [lmap k [lsort -integer [lrange [lsearch -all [lrepeat $count x] x] 0 end]] {
-        expr {$centre + ($k - ($count - 1) / 2.0) * $feed_grid}
-    }]
+    set lines {}
+    for {set k 0} {$k < $count} {incr k} {
+        lappend lines [expr {$centre + ($k - ($count - 1) / 2.0) * $feed_grid}]
+    }
+    lappend grid_lines $lines
 }
-lassign $nodes node_xs node_ys
+lassign $grid_lines line_xs line_ys
 set fragment [open $::env(RESULTS)/power_sources.toml w]
 puts $fragment "\[power\]"
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set points {}
-    foreach node_y $node_ys {
-        foreach node_x $node_xs {
-            set best {}
-            foreach swire [$net getSWires] {
-                foreach wire [$swire getWires] {
-                    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
-                    set ly [expr {double([$wire yMin]) / $dbu}]
-                    set uy [expr {double([$wire yMax]) / $dbu}]
-                    if {$node_y < $ly || $node_y > $uy} continue
-                    set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-                    if {$best eq {} || abs($x - $node_x) < abs($best - $node_x)} { set best $x }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+            set lx [expr {double([$wire xMin]) / $dbu}]
+            set ly [expr {double([$wire yMin]) / $dbu}]
+            set ux [expr {double([$wire xMax]) / $dbu}]
+            set uy [expr {double([$wire yMax]) / $dbu}]
+            if {$uy - $ly > $ux - $lx} {
+                foreach y $line_ys {
+                    if {$y >= $ly && $y <= $uy} { lappend points [format "%.3f %.3f" $y [expr {($lx + $ux) / 2}]] }
+                }
+            } else {
+                foreach x $line_xs {
+                    if {$x >= $lx && $x <= $ux} { lappend points [format "%.3f %.3f" [expr {($ly + $uy) / 2}] $x] }
                 }
             }
-            if {$best eq {}} { error "PDN no $net_name strap on M7 crosses y = $node_y" }
-            lappend points [format {["M7", %.3f, %.3f]} $best $node_y]
         }
     }
+    if {[llength $points] == 0} { error "PDN no $net_name strap on M7 crosses the feed grid" }
+    set points [lmap point [lsort -unique -dictionary $points] {
+        lassign $point y x
+        format {["M7", %s, %s]} $x $y
+    }]
     puts $fragment "sources.$net_name = \[[join $points {, }]\]"
     puts $report "feed points $net_name [llength $points]"
 }

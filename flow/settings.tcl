@@ -132,12 +132,14 @@ set rail_pitch 0.54
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
+set m5_offset 1.2
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
 set m7_width 0.544
 set m7_spacing 0.128
-set m7_pitch 10.8
+set m7_pitch 8.1
+set m7_offset 2.7
 set strap_share_limit 0.20             ;# of M6 and M7 tracks over standard cells
 set feed_grid 40.0
 set via_cut_pitch 0.078                ;# V6 cuts at least 45 nm apart

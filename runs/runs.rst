@@ -8,7 +8,9 @@ wires once routed. Overflow is in tracks after the last global route, DRC is the
 and area is the standard-cell and macro area with its utilization. Run 006 gives sign-off's own
 figures, on extracted parasitics at SS and FF. Runs 002 to 006 ran on the
 working tree after commit 4a56328, with the clock tree, routing and finishing scripts of this
-record and the RTL as it stood at the time of each run.
+record and the RTL as it stood at the time of each run. Runs 007 and 008 read power and IR alone on
+run 006's layout, run 008 with its supply wiring replaced by the new grid. Run 009 rebuilt the whole
+design from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +79,40 @@ record and the RTL as it stood at the time of each run.
      - 0
      - 10,820 (55%)
 
+   * - 007
+     - 668b5bb and flow
+     - power and IR on run 006
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 008
+     - 668b5bb and flow
+     - power and IR on run 006, new grid
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 009
+     - 296acb5 and flow
+     - sign-off
+     - RUN009_WNS
+     - 0
+     - RUN009_HOLD
+     - 85
+     - RUN009_DRC
+     - RUN009_AREA
+
 Records of the runs that decided something:
 
 * *Run 002: register file clock pins on the register tree*
 * *Run 003: congestion over the checkpoint columns*
 * *Run 004: fillers of every threshold voltage*
 * *Run 006: first sign-off run*
+* *Run 007: feed points at every strap crossing*
+* *Run 008: M7 straps every 8.1 um*
+* *Run 009: sign-off on the settled RTL*

@@ -227,6 +227,7 @@ module rename_unit_tb;
   int    bank_target;
   int    latest_tag [2][64];
   int    drain_zero_checks;
+  int    row_owner [64];            // thread of the last group seen with each ROB row
 
   function automatic int chance(int percent);
     return ($urandom % 100) < percent;
@@ -449,6 +450,7 @@ module rename_unit_tb;
           latest_tag[t][d.dst_index[5 * s +: 5]] = dispatch_dst_tag[8 * s +: 8];
       end
     dispatch_edge[entry.gid] = cycle;
+    row_owner[entry.row] = t;
     if (decode_edge.exists(entry.gid) && cycle >= window_start && cycle < window_end) begin
       window_uops += count_ones4(d.uop_valid);
       window_groups[t]++;
@@ -756,6 +758,8 @@ module rename_unit_tb;
     for (int t = 0; t < 2; t++)
       for (int e = 0; e < 64; e++)
         latest_tag[t][e] = 32 * t + (e % 32);
+    foreach (row_owner[r])
+      row_owner[r] = -1;
     first_state = new();
     states.push_back(first_state);
     clear_core();
@@ -1021,6 +1025,7 @@ module rename_unit_tb;
     read_counters(1);
 
     run_deep_flushes(16);
+    run_row_rounds();
   endtask
 
   function automatic int unresolved_branches(int t);
@@ -1101,6 +1106,232 @@ module rename_unit_tb;
       commit_delay = 2;
       drain();
     end
+    read_counters(1);
+  endtask
+
+  // Offers `count` groups of thread t, the first with a branch when `first_branch` is set, and waits until
+  // decode has taken them.
+  task automatic offer_groups(int t, int count, bit first_branch);
+    int start;
+    int limit;
+    start = next_gid;
+    limit = 0;
+    decode_percent = 100;
+    while (next_gid - start < count && limit < 400) begin
+      branch_percent = (first_branch && next_gid == start) ? 100 : 0;
+      decode_on[t] = 1;
+      wait_cycles(1);
+      limit++;
+    end
+    decode_on[t] = 0;
+    branch_percent = 0;
+  endtask
+
+  task automatic settle();
+    int limit;
+    limit = 0;
+    while ((states[0].input_queue[0].size() > 0 || states[0].input_queue[1].size() > 0 ||
+            states[0].output_queue.size() > 0) && limit < 200) begin
+      wait_cycles(1);
+      limit++;
+    end
+    wait_cycles(2);
+  endtask
+
+  function automatic int lowest_unheld_row();
+    bit held [64];
+    foreach (held[r])
+      held[r] = 0;
+    for (int t = 0; t < 2; t++)
+      foreach (taken[t][i])
+        held[taken[t][i].row] = 1;
+    foreach (held[r])
+      if (!held[r])
+        return r;
+    return -1;
+  endfunction
+
+  function automatic int youngest_branch(int t);
+    int gid;
+    gid = -1;
+    foreach (taken[t][i])
+      if (taken[t][i].ckpt >= 0 && taken[t][i].state == 0)
+        gid = taken[t][i].gid;
+    return gid;
+  endfunction
+
+  // Offers groups of thread t one at a time until the lowest row that no group holds is at least `row`.
+  task automatic fill_rows_to(int t, int row);
+    int limit;
+    limit = 0;
+    while (lowest_unheld_row() >= 0 && lowest_unheld_row() < row && limit < 64) begin
+      offer_groups(t, 1, 0);
+      settle();
+      limit++;
+    end
+  endtask
+
+  task automatic release_everything();
+    resolve_delay = 2;
+    commit_delay = 2;
+    drain();
+  endtask
+
+  // Directed rounds on ROB rows, walks and checkpoints. Rows and checkpoints are handed out lowest first in
+  // practice, so a count of groups decides which row or checkpoint is picked next, though nothing checked
+  // here depends on it.
+  task automatic run_row_rounds();
+    int t;
+    int limit;
+    probe_flushes = 0;
+    set_caps(255);
+    traffic_defaults();
+    decode_on[0] = 0;
+    decode_on[1] = 0;
+    full_groups = 1;
+    dst_percent = 25;
+    dispatch_percent = 100;
+    release_percent = 100;
+
+    // branch flush of the oldest group while the next row is already picked
+    for (int round = 0; round < 4; round++) begin
+      t = round % 2;
+      resolve_delay = 1000;
+      commit_delay = 1000;
+      offer_groups(t, 13 + round, 1);
+      settle();
+      force_flush(0, t);
+      wait_cycles(10);
+      read_occupancies();
+      wait_config();
+      release_everything();
+    end
+
+    // A branch flush of thread 1 squashes rows above a single free row, which is the row picked next.
+    // Thread 0's oldest group and thread 1's second hold unresolved branches, so that only thread 1's
+    // first group commits.
+    resolve_delay = 1000;
+    commit_delay = 1000;
+    offer_groups(0, 24, 1);
+    settle();
+    fill_rows_to(0, 33);
+    offer_groups(1, 1, 0);
+    offer_groups(1, 1, 1);
+    offer_groups(1, 12, 0);
+    settle();
+    commit_delay = 2;
+    wait_cycles(8);
+    commit_delay = 1000;
+    offer_groups(0, 1, 0);
+    settle();
+    force_flush(0, 1);
+    wait_cycles(20);
+    read_occupancies();
+    wait_config();
+    release_everything();
+    read_counters(1);
+
+    // every row in use while both threads offer groups of other sizes
+    dst_percent = 45;
+    fp_percent = 35;
+    branch_percent = 20;
+    resolve_delay = 1000;
+    commit_delay = 1000;
+    decode_on[0] = 1;
+    decode_on[1] = 1;
+    decode_percent = 100;
+    limit = 0;
+    while (taken[0].size() + taken[1].size() < 64 && limit < 300) begin
+      wait_cycles(1);
+      limit++;
+    end
+    wait_cycles(16);
+    read_occupancies();
+    wait_config();
+    if (youngest_branch(0) >= 0)
+      force_flush(0, 0, youngest_branch(0));
+    wait_cycles(40);
+    read_occupancies();
+    wait_config();
+    release_everything();
+    read_counters(1);
+
+    // Thread flush while the next row picked is one that the same thread used before. The thread then
+    // takes 62 rows, so that every other row is handed out before the picked one comes round again, and
+    // both threads stream until every free tag has been handed out again.
+    t = row_owner[60] >= 0 ? row_owner[60] : 0;
+    dst_percent = 25;
+    fp_percent = 25;
+    resolve_delay = 1000;
+    commit_delay = 1000;
+    offer_groups(t, 46, 0);
+    settle();
+    fill_rows_to(t, 60);
+    force_flush(1, t);
+    wait_cycles(30);
+    read_occupancies();
+    offer_groups(t, 62, 0);
+    settle();
+    read_occupancies();
+    wait_config();
+    release_everything();
+    dst_percent = 100;
+    fp_percent = 30;
+    resolve_delay = 2;
+    commit_delay = 2;
+    decode_on[0] = 1;
+    decode_on[1] = 1;
+    wait_cycles(300);
+    drain();
+    read_counters(1);
+
+    // rows of one thread renamed 80 cycles apart, then a branch flush between them
+    dst_percent = 50;
+    for (t = 0; t < 2; t++) begin
+      resolve_delay = 1000;
+      commit_delay = 1000;
+      offer_groups(t, 1, 1);
+      settle();
+      wait_cycles(80);
+      offer_groups(t, 2, 0);
+      settle();
+      force_flush(0, t);
+      wait_cycles(12);
+      read_occupancies();
+      wait_config();
+      release_everything();
+    end
+    read_counters(1);
+
+    // A thread flush walks twenty rows while the other thread commits every cycle. The walk takes every
+    // other read, so its rows are free well before the reads.
+    resolve_delay = 1000;
+    commit_delay = 1000;
+    offer_groups(0, 20, 1);
+    settle();
+    commit_delay = 2;
+    decode_on[1] = 1;
+    decode_percent = 100;
+    wait_cycles(30);
+    force_flush(1, 0);
+    wait_cycles(70);
+    read_occupancies();
+    wait_config();
+    release_everything();
+    read_counters(1);
+
+    // thread 1 takes the upper checkpoints while thread 0 holds the lower ones
+    resolve_delay = 1000;
+    commit_delay = 1000;
+    for (int i = 0; i < 20; i++)
+      offer_groups(0, 1, 1);
+    for (int i = 0; i < 10; i++)
+      offer_groups(1, 1, 1);
+    settle();
+    read_occupancies();
+    wait_config();
+    any_order_percent = 50;
+    release_everything();
     read_counters(1);
   endtask
 

@@ -122,9 +122,13 @@ Two risks were noted without a failing case.
    * - The 10% derate on the typical-only macro Liberty may be optimistic. The kit's flops are about 1.4 times slower
        at SS than typical, which would put a real macro's read data near 305 ps against the derated 240 ps.
      - The macro read paths must keep at least 65 ps of setup slack at SS in the routed timing, so that a 305 ps
-       macro would still meet. Not yet run.
+       macro would still meet. Run 009: the worst setup slack of any path at SS is +67.8 ps in sign-off, so every
+       macro read path keeps at least that.
    * - The static drop is read from single feed points rather than from the redistribution layer's lines. A hand
        estimate came near 16 mV of the 21 mV allowed.
      - The first static IR run reports the worst drop on each rail and where it lies. We compare it with the hand
        estimate, and a worst drop that sits at a single feed point means the feed-point model is revised before the
-       grid is fixed. Not yet run.
+       grid is fixed. The first IR run (run 006) read 5.9% with ten single points a rail, most of it near the
+       points, so the model became a point at every crossing of an M7 strap with a 40 um grid line (run 007, 3.3%).
+       The rest built up along the one M7 strap over the checkpoint spine, and an M7 pitch of 8.1 um (run 008)
+       brought the routed design to 2.46% on VDD and 2.58% on VSS (run 009).

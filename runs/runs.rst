@@ -98,14 +98,14 @@ design from an empty build folder.
      -
      -
    * - 009
-     - 296acb5 and flow
+     - 849fada
      - sign-off
-     - RUN009_WNS
+     - +67.8
      - 0
-     - RUN009_HOLD
+     - +8.3
      - 85
-     - RUN009_DRC
-     - RUN009_AREA
+     - 0
+     - 10,852 (55%)
 
 Records of the runs that decided something:
 

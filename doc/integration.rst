@@ -134,8 +134,8 @@ Port delays are counted from the mean clock arrival at the block's registers. Th
 registers. The timing models carry the insertion delay as their clock tree path.
 
 The figures below were measured by ``make handoff`` on the routed layout whose database checksum begins with
-``d71bec96`` (``build/handoff/manifest.txt``). That layout was built from commit 9522071 with the clock tree and
-routing scripts not yet committed. Times are in ps at the register clock pins, midway between early and late arrival,
+``d71bec96`` (``build/handoff/manifest.txt``), a routed layout of the flow of run 006, built before the RTL freeze.
+They have not been measured again on run 009's layout. Times are in ps at the register clock pins, midway between early and late arrival,
 with derates. Skew here is the spread from the earliest to the latest flop, internal flops included. The window of
 30 ps around the mean that the port registers must meet is judged by sign-off.
 
@@ -230,14 +230,15 @@ The grid uses M1 and M2 rails along the rows and VDD and VSS straps on M5, M6 an
 files' M4 supply pins. Over standard cells the M6 and M7 straps take at most 20% of the tracks, which is the top level's
 allocation. The grid step reports 8.6% on M6 and 12.4% on M7.
 
-The block is fed from points on its M7 straps, one where a strap of the net crosses the 40 um grid. They stand for the
-package redistribution layer, which must land on the same M7 straps. There are 10 for each rail, listed in the sign-off
-configuration's power table (``signoff/power_sources.toml``).
+The block is fed from points on its M7 straps, one wherever a strap of the net crosses a line of a 40 um grid centred
+on the core. They stand for the package redistribution layer, which must land on the same M7 straps. There are 50 for
+each rail, listed in the sign-off configuration's power table (``signoff/power_sources.toml``, written by
+``make power-sources`` from the built grid).
 
 The static drop limit is 3% of 0.7 V, 21 mV, on each rail. It is shared between the levels, because the drop from the
 bumps to the feed points and the block's own drop from the feed points to its cells add. The block's own worst drop
-is not measured yet, so the share left for the redistribution layer and the package is not known either. A hand
-estimate in *Design review* came near 16 mV from the feed points, which would leave about 5 mV for the levels above.
+is 17.2 mV on VDD (2.46%) and 18.0 mV on VSS (2.58%) in run 009, at the outer macros of the checkpoint spine, which
+leaves about 3 mV for the redistribution layer and the package. The worst standard cell sees 12.4 mV.
 The IR analysis takes 1.2 mW for each checkpoint register file and 2.0 mW for each history-buffer register file. These
 are estimates.
 
@@ -270,4 +271,11 @@ register files' clock arrival above, and their share of power and IR drop.
 Not signed off
 --------------
 
-The results of the sign-off run on the final layout are entered here.
+Run 009 (commit 849fada, RTL frozen at 296acb5) passed 23 of the sign-off command's checks and failed none, but was
+stopped before its timing audit (sdc, constrained, exceptions, clocks), goals and record reported. The block is
+therefore not signed off until a whole run gives SIGNOFF PASS. These figures rest on estimates:
+
+* paths through the register files, whose timing views are typical only and derated by 10%,
+* IR drop and power, which take the specification's macro power in place of the macro views' own,
+* LVS, which traces metal to the cells' pins because the kit has no LVS deck, and treats the register files as their
+  LEF pins.

@@ -58,8 +58,10 @@ mutants and rtl. The drop stays at the checkpoint spine's outer macros (``g_macr
 Open
 ----
 
-* The timing audit (sdc, constrained, exceptions, clocks), goals and record had not reported when this
-  record was written. In run 006 the audit took about 48 minutes and passed on the same constraints.
+* The timing audit (sdc, constrained, exceptions, clocks), goals and record had not reported when the
+  run was stopped with the session that started it, so ``runs/signoff.csv`` was not written. In run 006 the
+  audit took about 48 minutes and passed on the same constraints. The audit was started again on its own
+  (``--only bench,goals,clocks,sdc,constrained,exceptions``); the README gives its result if it finished.
 * The macro power is the specification's estimate, so the drop at the spine is an estimate.
 
 .. image:: 009-signoff-settled.png

@@ -23,7 +23,7 @@ step() {
 
 step function make ci-function
 step flow make ci-flow
-step equivalence make ci-eqcheck
+step equivalence make equivalence
 step early make ci-early
 step floorplan make ci-floorplan
 

@@ -100,7 +100,7 @@ Verilator, OpenROAD (pictures), KLayout (GDS), Python 3 and Tcl.
 - `runs/runs.rst`: every layout run, with a record of each run that decided something.
 - `signoff/pending`: every check that is not met, with its figure.
 
-## Issues
+## Work closed and open
 
 - Trial netlist (specification, model, RTL, testbench, constraints and flow through placement): closed. The RTL was
   placed at 850 MHz from its first synthesis with all 14 macros (run 001: +65.7 ps setup, +16.6 ps hold at SS with

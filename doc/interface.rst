@@ -323,12 +323,14 @@ at all. A head can be renamed when all of these hold:
 * the output queue held at most one group at the start of the cycle,
 * for each of the seven resources, the group's need is at most the thread's headroom (cap less occupancy, zero when the
   cap is below occupancy),
+* for issue, load and store queue entries, the group's need is also at most the pool's space, and the other thread
+  did not claim the pool at the edge before (see Resources and caps),
 * the integer and FP pick queues hold at least as many tags as the group has integer and FP destinations,
 * a ROB row is free, and a checkpoint is free when the group holds a branch.
 
 When both heads can be renamed the threads take turns, starting with thread 0 after reset. When one can, it is taken.
 After every group renamed the other thread has the first claim. A thread that cannot be renamed never stops the
-other.
+other, except through the shared queue pools (see Resources and caps).
 
 A renamed group of thread ``t`` gets:
 
@@ -377,17 +379,17 @@ Resources and caps
      - commit, walk
    * - 3
      - issue queue entries
-     - 64
+     - 64, register ``0x2C``
      - one per valid uop
      - ``release_issue``, a dropped group
    * - 4
      - load queue entries
-     - 48
+     - 48, register ``0x2D``
      - one per valid load
      - ``release_load``, a dropped group
    * - 5
      - store queue entries
-     - 32
+     - 32, register ``0x2E``
      - one per valid store
      - ``release_store``, a dropped group
    * - 6
@@ -400,6 +402,26 @@ Occupancy of a thread counts what its renamed groups still hold. It rises at the
 the edge that returns the resource. Caps and occupancies are 8-bit counts. Caps of the two threads may add up to more
 than a pool, and a cap may be set below the occupancy, in which case the thread waits for returns. Release counts that
 would take an occupancy below zero leave it at zero.
+
+The registers, ROB rows and checkpoints are held in the unit, so their free lists bound what both threads hold
+together. The issue, load and store queues belong to the core, and their sizes are programmed as pool sizes
+(registers ``0x2C`` to ``0x2E``). The pool's space is the pool size less the occupancies of both threads, and zero
+when they add up to the pool size or more. A group is renamed only when its need fits the pool's space as well as
+its thread's headroom, so both threads together never hold more queue entries than the pool size. Allocation uses a
+pool size, like a cap, from the edge after it is written. A pool size written below what the threads hold stops that
+resource for both until returns make room for a group's need.
+
+Caps that add up to more than a pool could let one thread, taking small groups as fast as entries return, keep the
+pool too full for the other thread's larger group. At each edge the unit therefore looks at the thread with the first
+claim (see Renaming). When its head is not held by a flush and fits its headroom for every resource, but not the
+space of a pool, that pool is claimed for it at that edge. At the next edge a group of the other thread that needs any
+entry of a claimed pool is not renamed. The claimed pool then only fills up with returns until the waiting group
+fits, so neither thread can starve the other through a pool.
+
+A cap or floor is never below the largest need of one group: 4 for integer and FP registers and for issue, load and
+store queue entries, and 1 for ROB rows and checkpoints. A configuration write stores the low 8 bits of its data, or the
+minimum when they are smaller, and pool sizes likewise never go below 4. The cap controller never moves a cap below its floor. A thread whose cap
+stands at the minimum can therefore always rename its next group once its own returns come in.
 
 Releases are sampled at every edge and applied one edge later: a release sampled at edge ``n`` lowers the occupancy at
 edge ``n + 1``. ``release_checkpoint_valid[t]`` frees checkpoint ``release_checkpoint[5t+4:5t]`` when it is valid and
@@ -427,6 +449,12 @@ A commit reads the row's history-buffer entry and, one edge later:
 
 The branch row of a branch flush is committed with a mask of its slots up to and including the branch.
 
+The core raises a thread flush only when the last commit of the thread that it will send is taken at or before the
+edge that takes the flush. That includes the commit, with a mask of its older slots, of the row whose uop caused the
+flush, when such a row has older slots to retire. At the edge that takes a thread flush of thread ``t``, a commit of
+``t`` is therefore never waiting with ``commit_ready`` low, and after that edge the core sends no commit of a row of
+``t`` renamed before it. Such a commit would free tags that the flush's walk frees as well.
+
 Flush
 -----
 
@@ -437,6 +465,9 @@ Branch flush (``flush_kind`` 0). ``flush_checkpoint`` must name a checkpoint of 
 already taken, and ``flush_rob_row`` that group's row. A branch flush whose checkpoint is not valid and owned by the
 thread at edge ``f`` is ignored.
 
+* Decode takes the flush at the same edge ``f``. From the cycle after edge ``f`` it offers no group of the thread that
+  was formed before the flush, so ``decode_valid`` for the thread is low then or carries a group of the corrected
+  path. A group that decode was holding because ``decode_ready[t]`` was low is withdrawn.
 * Groups of the thread taken from decode at or before edge ``f`` and not yet taken at dispatch are dropped, and none
   of them is offered after edge ``f``. A group of the thread taken at dispatch at or before edge ``f`` was taken by the
   core, and ``dispatch_valid`` is low in the cycle after edge ``f`` if the head of the output queue belongs to the
@@ -444,16 +475,18 @@ thread at edge ``f`` is ignored.
 * The dropped groups leave the input and output queues at edge ``f + 1``. ``decode_ready[t]`` follows its usual rule
   at edge ``f``, so it can be low in the cycle after ``f``, and it is high from edge ``f + 1``. The rename stage sees the
   output-queue entries of dropped groups as free from edge ``f + 1``.
-* A dropped group that was renamed returns its issue, load and store entries at once (by edge ``f + 2``).
+* A dropped group that was renamed returns its issue, load and store entries at once, at edge ``f + 2``.
 * Every ROB row of the thread renamed after the branch's row is squashed, and so is every checkpoint of the thread
-  taken after the branch's. The named checkpoint is freed too.
+  taken after the branch's. The named checkpoint is freed too, once its row has been read, and the core sends no
+  release for it. Rows older than the branch are never squashed, however many flushes of the thread pass while
+  they wait to commit.
 * The thread's map is restored from the checkpoint. Renaming of the thread stops at edge ``f + 1`` and resumes when the
   map is restored: a group of the thread that is waiting in its input queue is offered on the dispatch ports from edge
   ``f + 3``.
 
-Thread flush (``flush_kind`` 1). Every group of the thread not yet taken at dispatch is dropped as above, every ROB row
-and checkpoint of the thread is squashed, except rows whose commits were taken at or before edge ``f``, which complete
-as commits first. Renaming of the thread stops at edge ``f + 1``. The map is then loaded from the retirement map, and
+Thread flush (``flush_kind`` 1). Decode withdraws the thread's older groups and every group of the thread not yet
+taken at dispatch is dropped, as for a branch flush. Every ROB row and checkpoint of the thread is squashed, except
+rows whose commits were taken at or before edge ``f``, which complete as commits first. Renaming of the thread stops at edge ``f + 1``. The map is then loaded from the retirement map, and
 a waiting group of the thread is offered from edge ``f + 2`` when no commit of the thread is queued or being read, and
 from edge ``f + 4`` at the latest.
 
@@ -492,9 +525,12 @@ Where requests meet
      - the freed tag is not handed out before edge ``n + 2``; which tag a group gets is free
    * - flush and commit of one thread at one edge
      - the commit is of an older row and completes; the flush takes effect as above
-   * - branch flush naming checkpoint ``c`` and a release of ``c`` at one edge
+   * - thread flush of a thread whose commit waits at the pins with ``commit_ready`` low
+     - cannot meet: the core raises a thread flush only after its last commit of the thread was taken (see Commit)
+   * - branch flush naming checkpoint ``c`` and a release of ``c`` at one edge (the core sends no such release, but
+       the unit tolerates it)
      - the flush frees ``c`` once; the release is ignored
-   * - release of a checkpoint squashed by a flush one edge earlier
+   * - release of a checkpoint squashed by a flush one edge earlier (tolerated as above)
      - ignored
    * - snapshot write and restore of one checkpoint
      - cannot meet: a flush names only a checkpoint of a group already taken at dispatch, whose snapshot was written
@@ -613,6 +649,11 @@ Registers
      - RW
      - 2
      - 0
+   * - ``0x2C + r - 3``
+     - pool size of resource ``r`` (issue, load, store queue entries)
+     - RW
+     - 8
+     - 64, 48, 32
    * - ``0x30 + 8t + r``
      - occupancy of thread ``t``, resource ``r``
      - RO
@@ -644,7 +685,8 @@ Registers
      - 1
      - 0
 
-Commit counts and error counters stop at their largest value. A write to ``0x46`` with bit 0 clear changes nothing. A
+A write of a cap, floor or pool size below its minimum (see Resources and caps) stores the minimum, and its response
+returns the stored value. Commit counts and error counters stop at their largest value. A write to ``0x46`` with bit 0 clear changes nothing. A
 parity error at the edge of a write that clears the flag leaves it set, and that write's response returns 1.
 
 Cap controller

@@ -180,7 +180,11 @@ Sizes
 * A thread's map has 64 entries (32 integer, 32 FP), which makes a snapshot 64 x 8 = 512 bits.
 * A ROB row number is 6 bits (64 rows) and a checkpoint id 5 bits (32 checkpoints).
 * A 7-bit sequence number orders the rows of a thread. One thread can hold all 64 rows, and two of its rows are then
-  less than 64 apart. The older one is found from their difference modulo 128.
+  less than 64 apart. The older one is found from their difference modulo 128. That holds only while the rows that
+  are not squashed carry consecutive numbers, so a branch flush sets the thread's next number to one after the
+  branch row's. Without it, a row that waits through several flushes falls more than 64 numbers behind the newest
+  branch and is taken for a younger one. Rows already squashed may share numbers with new rows, which does no harm,
+  since squashing them again changes nothing.
 * Occupancies, caps, headroom, floors and deltas are 8 bits. The largest pool is 160 integer registers, and a cap may
   be programmed up to 255.
 * Release counts are 3 bits (0 to 4 per cycle and thread).
@@ -209,7 +213,17 @@ R into the staging register and written to the checkpoint row at the next edge. 
 a group that dispatch has already taken, so the snapshot is written before it can be read.
 
 A cap may fall below occupancy, either by a configuration write or by the controller. That thread then waits for
-returns, while the other thread goes on renaming.
+returns of that resource, while the other thread goes on renaming. A group that needs none of the resource is not held
+by it.
+
+Because caps may add up to more than a pool, headroom alone could let the two threads together hold more issue, load
+or store entries than the core has. Those three pools are programmable sizes (reset 64, 48 and 32), and the unit keeps
+a registered pool space for each, the pool less both threads' occupancies, worked out the same way as headroom. Both
+outcomes of the grant are computed from registers, and the late grant only selects one.
+
+Caps, floors and pool sizes never go below the largest need of one group (4 registers or queue entries, 1 ROB row or
+checkpoint). A smaller value would hold a thread for good, since the group at its head could never fit even with
+nothing outstanding. Configuration writes store at least the minimum, and the controller stops at the floors.
 
 Cap controller
 --------------
@@ -556,7 +570,9 @@ The figures below are filled in from the runs named, and the estimates above are
        112, 128, 144 and 160. The spread lies within synthesis's own variation, so the setting moves the size little,
        and 112 came nearest 50,000.
    * - RTL freeze commit
-     - 296acb5. Later RTL changes need a reason from a report, a review or a failing test.
+     - 296acb5. Later RTL changes need a reason from a report, a review or a failing test. The one change since adds
+       the queue pool sizes and the minimum caps and floors (second review, cases S1 and S6 in *Design review*), and
+       lets a group through when a cap below occupancy is of a resource it does not need. It keeps the outline.
    * - cell count at RTL freeze
      - 52,508 cells (flow synthesis of the frozen RTL, run 009)
    * - outline at RTL freeze

@@ -19,6 +19,7 @@ module rename_allocate (
   output logic [1:0]   grant,
 
   input  logic [111:0] cap_next,           // [(t*7+r)*8 +: 8]
+  input  logic [23:0]  pool_next,          // issue, load and store pools, [(r-3)*8 +: 8]
   output logic [111:0] occupancy,
 
   input  logic [5:0]   release_issue,      // pins, [t*3 +: 3]
@@ -46,6 +47,13 @@ module rename_allocate (
   logic [9:0] headroom [2][RESOURCES];      // cap less occupancy, two's complement
   logic [2:0] need [2][RESOURCES];
   logic [7:0] returned [2][RESOURCES];
+  logic [7:0] keep_next [2][3:5];           // queue occupancy after this edge without and with the grant
+  logic [7:0] take_next [2][3:5];
+  logic [9:0] pool_space [3:5];             // pool less both threads' occupancy, two's complement
+  logic [1:0] fits_headroom;
+  logic [5:3] pool_short [2];
+  logic [5:3] claim;                        // pools that the other thread may not take from
+  logic       claim_thread;
 
   // RELEASES
   always_ff @(posedge clk) begin
@@ -88,10 +96,37 @@ module rename_allocate (
                     && int_pick_count >= int_need[thread*3 +: 3]
                     && fp_pick_count >= fp_need[thread*3 +: 3]
                     && (checkpoint_available || !branch_need[thread]);
+      fits_headroom[thread] = 1'b1;
       for (int resource = 0; resource < RESOURCES; resource++) begin
-        if (headroom[thread][resource][9] || headroom[thread][resource][8:0] < 9'(need[thread][resource])) begin
+        if (need[thread][resource] != 3'd0
+            && (headroom[thread][resource][9] || headroom[thread][resource][8:0] < 9'(need[thread][resource]))) begin
+          fits_headroom[thread] = 1'b0;
+        end
+      end
+      for (int resource = 3; resource <= 5; resource++) begin
+        pool_short[thread][resource] = need[thread][resource] != 3'd0
+          && (pool_space[resource][9] || pool_space[resource][8:0] < 9'(need[thread][resource]));
+        if (pool_short[thread][resource] || (claim[resource] && claim_thread != thread[0] && need[thread][resource] != 3'd0)) begin
           can[thread] = 1'b0;
         end
+      end
+      can[thread] = can[thread] && fits_headroom[thread];
+    end
+  end
+
+  // POOL CLAIM
+  // When caps add up to more than a pool, a thread taking small groups could keep the pool too full for
+  // the other thread's larger group for good. The thread with the first claim, whose head fits its own
+  // headroom but not the pool, therefore stops the other thread taking from that pool at the next edge.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      claim <= '0;
+      claim_thread <= 1'b0;
+    end else begin
+      claim_thread <= priority_thread;
+      for (int resource = 3; resource <= 5; resource++) begin
+        claim[resource] <= head_valid[priority_thread] && !held[priority_thread] && fits_headroom[priority_thread]
+                           && pool_short[priority_thread][resource];
       end
     end
   end
@@ -154,6 +189,36 @@ module rename_allocate (
       end
 
       assign occupancy[(thread*RESOURCES + resource)*8 +: 8] = occupancy_q[thread][resource];
+      if (resource >= 3 && resource <= 5) begin : g_queue
+        assign keep_next[thread][resource] = keep_occupancy[0];
+        assign take_next[thread][resource] = take_occupancy[0];
+      end
+    end
+  end
+
+  // POOL SPACE
+  // The caps of the two threads may add up to more than the core's issue, load and store queues, so
+  // both threads' holdings are also kept within the pool. At most one thread is granted at an edge.
+  for (genvar resource = 3; resource <= 5; resource++) begin : g_pool
+    logic [7:0] pool;
+    logic [9:0] space_none;
+    logic [9:0] space_first;
+    logic [9:0] space_second;
+
+    assign pool = pool_next[(resource-3)*8 +: 8];
+    assign space_none = {2'b0, pool} - {2'b0, keep_next[0][resource]} - {2'b0, keep_next[1][resource]};
+    assign space_first = {2'b0, pool} - {2'b0, take_next[0][resource]} - {2'b0, keep_next[1][resource]};
+    assign space_second = {2'b0, pool} - {2'b0, keep_next[0][resource]} - {2'b0, take_next[1][resource]};
+
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        pool_space[resource] <= {2'b0, pool};
+      else if (grant[0])
+        pool_space[resource] <= space_first;
+      else if (grant[1])
+        pool_space[resource] <= space_second;
+      else
+        pool_space[resource] <= space_none;
     end
   end
 

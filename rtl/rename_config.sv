@@ -19,6 +19,7 @@ module rename_config #(
   output logic [111:0] cap,
   output logic [111:0] cap_next,
   output logic [111:0] floor_level,
+  output logic [23:0]  pool_next,          // issue, load and store pools after this edge
   output logic [55:0]  delta,
   output logic [15:0]  commit_target,
   output logic [15:0]  epoch_length,
@@ -48,6 +49,7 @@ module rename_config #(
   localparam logic [7:0] ADDRESS_EPOCH = 8'h29;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h2A;
   localparam logic [7:0] ADDRESS_INJECT = 8'h2B;
+  localparam logic [7:0] ADDRESS_POOL = 8'h2C;
   localparam logic [7:0] ADDRESS_OCCUPANCY = 8'h30;
   localparam logic [7:0] ADDRESS_COUNT_RUNNING = 8'h40;
   localparam logic [7:0] ADDRESS_COUNT_LAST = 8'h42;
@@ -66,6 +68,16 @@ module rename_config #(
       5: return 8'd32;
       default: return 8'd32;
     endcase
+  endfunction
+
+  // One group can need four registers or queue entries, but only one ROB row or checkpoint, so a smaller
+  // cap or floor could hold a thread for good. Writes below these values store them.
+  function automatic logic [7:0] minimum_of(int resource);
+    return (resource == 2 || resource == 6) ? 8'd1 : 8'd4;
+  endfunction
+
+  function automatic logic [7:0] at_least(logic [7:0] value, logic [7:0] minimum);
+    return value < minimum ? minimum : value;
   endfunction
 
   function automatic logic [7:0] address_of(logic [7:0] base, int thread, int resource);
@@ -108,6 +120,8 @@ module rename_config #(
   logic [7:0]  cap_q [COUNTERS];
   logic [7:0]  floor_q [COUNTERS];
   logic [7:0]  delta_q [RESOURCES];
+  logic [7:0]  pool_q [3:5];
+  logic [7:0]  pool_d [3:5];
   logic [15:0] target_q;
   logic [15:0] epoch_q;
   logic [1:0]  control_q;
@@ -121,6 +135,7 @@ module rename_config #(
   logic [COUNTERS-1:0]  cap_write;
   logic [COUNTERS-1:0]  floor_write;
   logic [RESOURCES-1:0] delta_write;
+  logic [5:3]           pool_write;
   logic                 target_write;
   logic                 epoch_write;
   logic                 control_write;
@@ -138,6 +153,9 @@ module rename_config #(
     end
     for (int resource = 0; resource < RESOURCES; resource++) begin
       delta_write[resource] = write_now && request_address == address_of(ADDRESS_DELTA, 0, resource);
+    end
+    for (int resource = 3; resource <= 5; resource++) begin
+      pool_write[resource] = write_now && request_address == address_of(ADDRESS_POOL, 0, resource - 3);
     end
   end
 
@@ -185,7 +203,7 @@ module rename_config #(
         if (!reset_n)
           cap_d[thread*RESOURCES + resource] = pool_size(resource) >> 1;
         else if (cap_write[thread*RESOURCES + resource])
-          cap_d[thread*RESOURCES + resource] = request_data[7:0];
+          cap_d[thread*RESOURCES + resource] = at_least(request_data[7:0], minimum_of(resource));
         else if (cap_update_valid[thread*RESOURCES + resource])
           cap_d[thread*RESOURCES + resource] = cap_update_value[(thread*RESOURCES + resource)*8 +: 8];
         else
@@ -229,7 +247,7 @@ module rename_config #(
     end else begin
       for (int index = 0; index < COUNTERS; index++) begin
         if (floor_write[index])
-          floor_q[index] <= request_data[7:0];
+          floor_q[index] <= at_least(request_data[7:0], minimum_of(index % RESOURCES));
       end
       for (int resource = 0; resource < RESOURCES; resource++) begin
         if (delta_write[resource])
@@ -241,6 +259,24 @@ module rename_config #(
         epoch_q <= request_data;
       if (control_write)
         control_q <= request_data[1:0];
+    end
+  end
+
+  // Queue pools
+  always_comb begin
+    for (int resource = 3; resource <= 5; resource++) begin
+      if (!reset_n)
+        pool_d[resource] = pool_size(resource);
+      else if (pool_write[resource])
+        pool_d[resource] = at_least(request_data[7:0], 8'd4);
+      else
+        pool_d[resource] = pool_q[resource];
+    end
+  end
+
+  always_ff @(posedge setting_clock) begin
+    for (int resource = 3; resource <= 5; resource++) begin
+      pool_q[resource] <= pool_d[resource];
     end
   end
 
@@ -295,6 +331,10 @@ module rename_config #(
     assign delta[resource*8 +: 8] = delta_q[resource];
   end
 
+  for (genvar resource = 3; resource <= 5; resource++) begin : g_pool
+    assign pool_next[(resource-3)*8 +: 8] = pool_d[resource];
+  end
+
   assign commit_target = target_q;
   assign epoch_length = epoch_q;
   assign controller_enable = control_q[0];
@@ -310,6 +350,7 @@ module rename_config #(
   logic        register_writable;
   logic [15:0] register_value;
   logic [15:0] written_value;
+  logic [7:0]  write_minimum;
   logic        response_error;
   logic [24:0] response_word;          // error, address, data
 
@@ -319,6 +360,7 @@ module rename_config #(
     register_writable = 1'b0;
     register_value = 16'd0;
     written_value = 16'd0;
+    write_minimum = 8'd0;
 
     for (int thread = 0; thread < THREADS; thread++) begin
       for (int resource = 0; resource < RESOURCES; resource++) begin
@@ -330,6 +372,7 @@ module rename_config #(
         occupancy_hit = request_address == address_of(ADDRESS_OCCUPANCY, thread, resource);
         register_present |= cap_hit || floor_hit || occupancy_hit;
         register_writable |= cap_hit || floor_hit;
+        write_minimum |= {8{cap_hit || floor_hit}} & minimum_of(resource);
         register_value |= {8'd0, {8{cap_hit}} & cap_q[thread*RESOURCES + resource]};
         register_value |= {8'd0, {8{floor_hit}} & floor_q[thread*RESOURCES + resource]};
         register_value |= {8'd0, {8{occupancy_hit}} & occupancy[(thread*RESOURCES + resource)*8 +: 8]};
@@ -354,6 +397,15 @@ module rename_config #(
       register_value |= {8'd0, {8{delta_hit}} & delta_q[resource]};
     end
 
+    for (int resource = 3; resource <= 5; resource++) begin
+      logic pool_hit;
+      pool_hit = request_address == address_of(ADDRESS_POOL, 0, resource - 3);
+      register_present |= pool_hit;
+      register_writable |= pool_hit;
+      write_minimum |= {8{pool_hit}} & 8'd4;
+      register_value |= {8'd0, {8{pool_hit}} & pool_q[resource]};
+    end
+
     register_present |= target_hit || epoch_hit || control_hit || inject_hit || status_hit;
     register_present |= checkpoint_errors_hit || history_errors_hit;
     register_writable |= target_hit || epoch_hit || control_hit || inject_hit || status_hit;
@@ -373,7 +425,7 @@ module rename_config #(
     else if (control_hit || inject_hit)
       written_value = {14'd0, request_data[1:0]};
     else
-      written_value = {8'd0, request_data[7:0]};
+      written_value = {8'd0, at_least(request_data[7:0], write_minimum)};
   end
 
   assign response_error = !register_present || (request_write && !register_writable);

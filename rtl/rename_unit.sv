@@ -495,6 +495,7 @@ module rename_unit #(
   logic [7:0]   dropped_store;
   logic [111:0] cap;
   logic [111:0] cap_next;
+  logic [23:0]  pool_next;
   logic [111:0] occupancy;
 
   rename_allocate u_allocate (
@@ -515,6 +516,7 @@ module rename_unit #(
     .output_room          (output_room),
     .grant                (grant),
     .cap_next             (cap_next),
+    .pool_next            (pool_next),
     .occupancy            (occupancy),
     .release_issue        (release_issue),
     .release_load         (release_load),
@@ -607,6 +609,7 @@ module rename_unit #(
     .config_parity_error     (config_parity_error),
     .cap                     (cap),
     .cap_next                (cap_next),
+    .pool_next               (pool_next),
     .floor_level             (floor_level),
     .delta                   (delta),
     .commit_target           (commit_target),

@@ -187,6 +187,15 @@ package rename_model_pkg;
     return pool_of(res) / 8;
   endfunction
 
+  // Smallest cap or floor that a write stores: one group's largest need.
+  function automatic int least_level(int res);
+    return (res == RES_ROB || res == RES_CKPT) ? 1 : 4;
+  endfunction
+
+  function automatic int at_least(longint data, int minimum);
+    return (data & 'hff) < minimum ? minimum : int'(data & 'hff);
+  endfunction
+
   class rename_model;
 
     // BOOKKEEPING
@@ -249,12 +258,16 @@ package rename_model_pkg;
     bit    adding_commit;
     int    walk_until;
 
-    // ROUND ROBIN
+    // ROUND ROBIN AND POOL CLAIMS
     int    rr_last;
+    int    claim_mask;           // pools 3 to 5 (bits 0 to 2) claimed at the last edge
+    int    claim_thread;         // the thread that claimed them
+    int    claim_next;
 
     // REGISTERS
     int    cap [2][7];
     int    floor_level [2][7];
+    int    queue_pool [3];       // pool sizes of the issue, load and store queues
     int    delta [7];
     int    target;
     int    epoch_length;
@@ -384,6 +397,8 @@ package rename_model_pkg;
       end
       for (int r = 0; r < 7; r++)
         delta[r] = 1;
+      for (int r = RES_ISSUE; r <= RES_STORE; r++)
+        queue_pool[r - RES_ISSUE] = pool_of(r);
       commit_low = 0;
       commit_high = 0;
       commit_done_by[0] = -FAR;
@@ -391,6 +406,8 @@ package rename_model_pkg;
       adding_commit = 0;
       walk_until = -FAR;
       rr_last = 1;
+      claim_mask = 0;
+      claim_thread = 0;
       target = 0;
       epoch_length = 1024;
       epoch_active_length = 1024;
@@ -544,6 +561,8 @@ package rename_model_pkg;
       int result;
       int low;
       int high;
+      int other_low;
+      int other_high;
       int headroom_low;
       int headroom_high;
       int status;
@@ -566,6 +585,23 @@ package rename_model_pkg;
           if (need[r] > headroom_low)
             result = 1;
         end
+
+      // both threads together stay within the issue, load and store pools, and keep off a pool that the other
+      // thread claimed at the last edge
+      for (int r = RES_ISSUE; r <= RES_STORE; r++)
+        if (need[r] > 0 && claim_thread != t && claim_mask[r - RES_ISSUE])
+          return 0;
+      for (int r = RES_ISSUE; r <= RES_STORE; r++)
+        if (need[r] > 0) begin
+          occupancy_range(t, r, m, low, high);
+          occupancy_range(1 - t, r, m, other_low, other_high);
+          headroom_high = queue_pool[r - RES_ISSUE] - low - other_low;
+          headroom_low = queue_pool[r - RES_ISSUE] - high - other_high;
+          if (need[r] > headroom_high)
+            return 0;
+          if (need[r] > headroom_low)
+            result = 1;
+        end
       status = pool_status(RES_INT, need[RES_INT], m);
       if (status == 0) return 0;
       if (status == 1) result = 1;
@@ -579,6 +615,54 @@ package rename_model_pkg;
       if (status == 0) return 0;
       if (status == 1) result = 1;
       return result;
+    endfunction
+
+    // Pools that the thread with the first claim may claim at edge m: the masks that the occupancy ranges
+    // and the hold allow.
+    function void claim_options(int m, ref int options [$]);
+      int t;
+      int need [7];
+      int low;
+      int high;
+      int other_low;
+      int other_high;
+      int fits;
+      int sure_mask;
+      int maybe_mask;
+      t = 1 - rr_last;
+      options.delete();
+      if (input_queue[t].size() == 0 || hold_await[t] >= 0 || m < hold_min[t]) begin
+        options.push_back(0);
+        return;
+      end
+      fits = (m < hold_max[t]) ? 1 : 2;
+      group_needs(input_queue[t][0], need);
+      for (int r = 0; r < 7; r++)
+        if (need[r] > 0) begin
+          occupancy_range(t, r, m, low, high);
+          if (need[r] > cap[t][r] - low) begin
+            options.push_back(0);
+            return;
+          end
+          if (need[r] > cap[t][r] - high)
+            fits = 1;
+        end
+      sure_mask = 0;
+      maybe_mask = 0;
+      for (int r = RES_ISSUE; r <= RES_STORE; r++)
+        if (need[r] > 0) begin
+          occupancy_range(t, r, m, low, high);
+          occupancy_range(1 - t, r, m, other_low, other_high);
+          if (need[r] > queue_pool[r - RES_ISSUE] - low - other_low)
+            sure_mask |= 1 << (r - RES_ISSUE);
+          else if (need[r] > queue_pool[r - RES_ISSUE] - high - other_high)
+            maybe_mask |= 1 << (r - RES_ISSUE);
+        end
+      if (fits == 1 && sure_mask != 0)
+        options.push_back(0);
+      for (int mask = 0; mask < 8; mask++)
+        if ((mask & sure_mask) == sure_mask && (mask & ~(sure_mask | maybe_mask)) == 0)
+          options.push_back(mask);
     endfunction
 
     // OUTPUT CHECKS
@@ -761,6 +845,7 @@ package rename_model_pkg;
     function void step(port_sample_t p, ref rename_model successors [$]);
       rename_model next_bases [$];
       int status [2];
+      int claims [$];
       int m;
       m = edge_no + 1;
       if (p.rst_n !== 1'b1 || in_reset || !seen_reset) begin
@@ -777,7 +862,8 @@ package rename_model_pkg;
       foreach (next_bases[b]) begin
         status[0] = next_bases[b].rename_status(0, m);
         status[1] = next_bases[b].rename_status(1, m);
-        next_bases[b].fork_rename(p, status, successors);
+        next_bases[b].claim_options(m, claims);
+        next_bases[b].fork_rename(p, status, claims, successors);
       end
     endfunction
 
@@ -820,7 +906,7 @@ package rename_model_pkg;
       return 0;
     endfunction
 
-    function void fork_rename(port_sample_t p, int status [2], ref rename_model successors [$]);
+    function void fork_rename(port_sample_t p, int status [2], int claims [$], ref rename_model successors [$]);
       int choice [$];
       int pick;
       bit seen;
@@ -843,10 +929,12 @@ package rename_model_pkg;
           if (!seen)
             choice.push_back(pick);
         end
-      count = choice.size();
+      count = choice.size() * claims.size();
       for (int i = 0; i < count; i++) begin
         twin = (i == count - 1) ? this : copy();
-        twin.apply_edge(p, choice[i]);
+        twin.claim_next = claims[i % claims.size()];
+        twin.claim_thread = 1 - twin.rr_last;
+        twin.apply_edge(p, choice[i / claims.size()]);
         successors.push_back(twin);
       end
     endfunction
@@ -914,6 +1002,7 @@ package rename_model_pkg;
         rename_group(choice, m);
         rr_last = choice;
       end
+      claim_mask = claim_next;
 
       // decode
       if (p.decode_valid === 1'b1 && p.decode_ready[p.decode_thread] === 1'b1)
@@ -1183,9 +1272,9 @@ package rename_model_pkg;
         index = output_queue[i] % GROUP_RING;
         if (groups[index].thread == t) begin
           groups[index].dropped = 1;
-          add_pending(RES_ISSUE, t, groups[index].need[RES_ISSUE], m + 1, m + 2);
-          add_pending(RES_LOAD, t, groups[index].need[RES_LOAD], m + 1, m + 2);
-          add_pending(RES_STORE, t, groups[index].need[RES_STORE], m + 1, m + 2);
+          add_pending(RES_ISSUE, t, groups[index].need[RES_ISSUE], m + 2, m + 2);
+          add_pending(RES_LOAD, t, groups[index].need[RES_LOAD], m + 2, m + 2);
+          add_pending(RES_STORE, t, groups[index].need[RES_STORE], m + 2, m + 2);
         end else
           keep.push_back(output_queue[i]);
       end
@@ -1380,7 +1469,7 @@ package rename_model_pkg;
     function bit register_exists(int address);
       if (address < 'h20) return (address % 8) < 7;
       if (address < 'h27) return 1;
-      if (address >= 'h28 && address <= 'h2B) return 1;
+      if (address >= 'h28 && address <= 'h2E) return 1;
       if (address >= 'h30 && address < 'h40) return (address % 8) < 7;
       if (address >= 'h40 && address <= 'h46) return 1;
       return 0;
@@ -1407,6 +1496,7 @@ package rename_model_pkg;
       else if (address == 'h29) low = epoch_length;
       else if (address == 'h2A) low = control;
       else if (address == 'h2B) low = inject;
+      else if (address >= 'h2C && address <= 'h2E) low = queue_pool[address - 'h2C];
       else if (address >= 'h30 && address < 'h40) begin
         t = (address - 'h30) / 8;
         r = address % 8;
@@ -1441,9 +1531,10 @@ package rename_model_pkg;
 
     function void write_register(int address, longint data, int m);
       if (address < 'h10) begin
-        cap[address / 8][address % 8] = data & 'hff;
+        cap[address / 8][address % 8] = at_least(data, least_level(address % 8));
         written_cap_edge[address / 8][address % 8] = m;
-      end else if (address < 'h20) floor_level[(address - 'h10) / 8][address % 8] = data & 'hff;
+      end else if (address < 'h20)
+        floor_level[(address - 'h10) / 8][address % 8] = at_least(data, least_level(address % 8));
       else if (address < 'h27) delta[address - 'h20] = data & 'hff;
       else if (address == 'h28) target = data & 'hffff;
       else if (address == 'h29) begin
@@ -1453,6 +1544,7 @@ package rename_model_pkg;
         if (epoch_left < 1) epoch_left = 1;
       end else if (address == 'h2A) control = data & 3;
       else if (address == 'h2B) inject = data & 3;
+      else if (address >= 'h2C && address <= 'h2E) queue_pool[address - 'h2C] = at_least(data, 4);
       else if (address == 'h46 && data[0]) status_flag = 0;
     endfunction
 
@@ -1576,12 +1668,15 @@ package rename_model_pkg;
       for (int t = 0; t < 2; t++)
         for (int r = 0; r < 7; r++)
           value = value * 17 + occupancy[t][r] * 3 + cap[t][r];
+      foreach (queue_pool[i])
+        value = value * 5 + queue_pool[i];
       foreach (pending[i])
         value = value * 13 + pending[i].kind * 101 + pending[i].amount * 7 + pending[i].deadline + pending[i].earliest;
       value = value * 11 + commit_low * 3 + commit_high;
       value = value * 11 + hold_min[0] + 3 * hold_min[1] + 5 * hold_max[0] + 7 * hold_max[1] + hold_await[0] +
               hold_await[1];
       value = value * 11 + rr_last;
+      value = value * 11 + claim_mask * 2 + claim_thread;
       value = value * 11 + epoch_left;
       value = value * 11 + unknown_int + unknown_fp * 3 + unknown_row * 5 + unknown_ckpt * 7;
       value = value * 11 + status_flag + inject * 2 + response_queue.size() * 5 + inflight_valid * 7;

@@ -178,6 +178,10 @@ module rename_unit_tb;
   int    stale_release [2][$];
   int    ready_branches [$];
   int    any_order_percent;
+  bit    release_off [2];            // the thread releases no issue, load or store entries
+  int    release_limit [2];          // most entries of each kind the thread releases in a cycle
+  bit    decode_sticky;              // an offer that is not taken stays offered until taken or withdrawn
+  decode_group_t directed [2][$];    // groups that decode offers next, per thread
 
   // BENCH STATE
   int    cycle;
@@ -228,6 +232,41 @@ module rename_unit_tb;
   int    latest_tag [2][64];
   int    drain_zero_checks;
   int    row_owner [64];            // thread of the last group seen with each ROB row
+
+  // DECODE OFFERS
+  bit    held_valid [2];
+  decode_group_t held_group [2];
+  int    held_generation [2];
+  bit    held_directed [2];
+  int    offer_generation;          // flushes of the thread seen when the offered group was formed
+  bit    offer_is_directed;
+  int    directed_gid [2];          // group number of the last directed group taken, per thread
+  int    withdrawn_offers;
+
+  // THREAD FLUSH BEHIND COMMITS
+  int    flush_after_commits [2];   // commits still to be taken before the thread flush, -1 when none waits
+  int    flush_fault_slot [2];
+  int    flush_wait [2];
+  int    flush_waited_on_ready;     // cycles in which the last commit ahead of a thread flush met commit_ready low
+  int    flushes_behind_commits;
+
+  // PORT MONITOR
+  // Kept from the ports alone, so that the core and decode drivers are checked against the rules that the
+  // unit relies on: commits in rename order and never of a squashed row, no thread flush over a waiting
+  // commit, no group formed before a flush taken after it, and no release of a flushed checkpoint.
+  typedef struct {
+    int row;
+    int order;
+  } live_row_t;
+
+  live_row_t monitor_rows [2][$];
+  int    monitor_ckpt_owner [32];
+  int    monitor_ckpt_order [32];
+  int    monitor_order;
+  int    flush_count [2];
+  bit    deliberate_release [2];    // a release beside a flush that the flush run sends on purpose
+  int    deliberate_releases;
+  int    pool_limit [3];            // bound on the dispatched issue, load and store entries of both threads
 
   function automatic int chance(int percent);
     return ($urandom % 100) < percent;
@@ -449,6 +488,11 @@ module rename_unit_tb;
         if (d.dst_valid[s] && !d.dst_fp[s])
           latest_tag[t][d.dst_index[5 * s +: 5]] = dispatch_dst_tag[8 * s +: 8];
       end
+    for (int k = 0; k < 3; k++)
+      if (pool_limit[k] > 0 && outstanding[0][k] + outstanding[1][k] > pool_limit[k])
+        report_error($sformatf("%s queue entries held by both threads reach %0d, above the pool of %0d",
+                               k == 0 ? "issue" : k == 1 ? "load" : "store", outstanding[0][k] + outstanding[1][k],
+                               pool_limit[k]));
     dispatch_edge[entry.gid] = cycle;
     row_owner[entry.row] = t;
     if (decode_edge.exists(entry.gid) && cycle >= window_start && cycle < window_end) begin
@@ -469,6 +513,7 @@ module rename_unit_tb;
         if (!release_checkpoint_valid[t]) begin
           release_checkpoint_valid[t] = 1'b1;
           release_checkpoint[5 * t +: 5] = taken[t][i].ckpt;
+          deliberate_release[t] = 1'b1;
         end else
           stale_release[t].push_back(taken[t][i].ckpt);
       end
@@ -487,6 +532,56 @@ module rename_unit_tb;
     stale_release[0].delete();
     stale_release[1].delete();
     probe_pending = 0;
+    for (int t = 0; t < 2; t++) begin
+      held_valid[t] = 0;
+      flush_after_commits[t] = -1;
+      monitor_rows[t].delete();
+      flush_count[t] = 0;
+    end
+    foreach (monitor_ckpt_owner[c])
+      monitor_ckpt_owner[c] = -1;
+  endfunction
+
+  // The group that decode offers for thread t: one still held, a directed one, or a new one. A held group
+  // formed before a flush of its thread is withdrawn, since it lies on the wrong path.
+  function automatic decode_group_t next_offer(int t);
+    decode_group_t g;
+    if (held_valid[t] && held_generation[t] != flush_count[t]) begin
+      held_valid[t] = 0;
+      if (held_directed[t] && directed[t].size() > 0)
+        void'(directed[t].pop_front());
+      withdrawn_offers++;
+    end
+    if (held_valid[t]) begin
+      offer_generation = held_generation[t];
+      offer_is_directed = held_directed[t];
+      return held_group[t];
+    end
+    offer_is_directed = directed[t].size() > 0;
+    g = offer_is_directed ? directed[t][0] : make_group(t);
+    offer_generation = flush_count[t];
+    if (decode_sticky || offer_is_directed) begin
+      held_valid[t] = 1;
+      held_group[t] = g;
+      held_generation[t] = offer_generation;
+      held_directed[t] = offer_is_directed;
+    end
+    return g;
+  endfunction
+
+  function automatic void raise_thread_flush(int t, bit with_commit);
+    flush_valid = 1'b1;
+    flush_thread = t;
+    flush_kind = 1'b1;
+    release_checkpoint_valid[t] = 1'b0;
+    stale_release[t].delete();
+    while (taken[t].size() > with_commit)
+      void'(taken[t].pop_back());
+    flush_after_commits[t] = -1;
+    flushes_behind_commits++;
+    probe_pending = probe_flushes;
+    probe_thread = t;
+    probe_flush_edge = cycle;
   endfunction
 
   // ONE CYCLE OF STIMULUS, DRIVEN AT THE FALLING EDGE
@@ -523,6 +618,8 @@ module rename_unit_tb;
     flush_rob_row = $urandom;
     release_checkpoint_valid = 2'b00;
     release_checkpoint = $urandom;
+    deliberate_release[0] = 0;
+    deliberate_release[1] = 0;
     thread_flushed[0] = 0;
     thread_flushed[1] = 0;
     flush_done = 0;
@@ -587,6 +684,7 @@ module rename_unit_tb;
       if (stale_release[t].size() > 0 && !thread_flushed[t] && !release_checkpoint_valid[t]) begin
         release_checkpoint_valid[t] = 1'b1;
         release_checkpoint[5 * t +: 5] = stale_release[t].pop_front();
+        deliberate_release[t] = 1'b1;
         stale_release[t].delete();
       end
     if (first_after_reset && !flush_valid) begin
@@ -604,6 +702,9 @@ module rename_unit_tb;
       flush_kind = 1'b1;
       thread_flushed[t] = 1;
       taken[t].delete();
+
+      // The flush squashes the thread's checkpoints, so this edge releases none of them but on purpose.
+      release_checkpoint_valid[t] = deliberate_release[t];
     end
 
     // releases of issue, load and store entries
@@ -612,6 +713,8 @@ module rename_unit_tb;
         if (release_percent >= 100) amount = 4;
         else amount = chance(release_percent) ? $urandom % 5 : 0;
         if (amount > outstanding[t][k] && !release_beyond && !first_after_reset) amount = outstanding[t][k];
+        if (release_off[t] && !first_after_reset) amount = 0;
+        if (amount > release_limit[t] && !first_after_reset) amount = release_limit[t];
         if (k == 0) release_issue[3 * t +: 3] = amount;
         if (k == 1) release_load[3 * t +: 3] = amount;
         if (k == 2) release_store[3 * t +: 3] = amount;
@@ -626,7 +729,7 @@ module rename_unit_tb;
     if (commit_on)
       for (int k = 0; k < 2 && !commit_valid; k++) begin
         t = (cycle + k) % 2;
-        if (taken[t].size() > 0 && cycle - taken[t][0].taken_cycle >= commit_delay &&
+        if (taken[t].size() > 0 && cycle - taken[t][0].taken_cycle >= commit_delay && flush_after_commits[t] != 0 &&
             (taken[t][0].ckpt < 0 || (taken[t][0].state != 0 && taken[t][0].state_cycle < cycle))) begin
           commit_valid = 1'b1;
           commit_thread = t;
@@ -634,20 +737,38 @@ module rename_unit_tb;
           commit_mask = taken[t][0].uop_valid;
           if (taken[t][0].state == 2)
             commit_mask = taken[t][0].uop_valid & 4'((1 << (taken[t][0].branch_slot + 1)) - 1);
+          if (flush_after_commits[t] == 1)
+            commit_mask = commit_mask & 4'((1 << flush_fault_slot[t]) - 1);
         end
+      end
+
+    // A thread flush that follows commits goes with the last of them, or later if it is not taken.
+    for (t = 0; t < 2; t++)
+      if (flush_after_commits[t] >= 0 && !flush_valid) begin
+        flush_wait[t]++;
+        if (flush_wait[t] > 100)
+          flush_after_commits[t] = 0;
+        if (flush_after_commits[t] == 0 && !(commit_valid && commit_thread == t))
+          raise_thread_flush(t, 0);
+        else if (flush_after_commits[t] == 1 && commit_valid && commit_thread == t && commit_ready === 1'b1)
+          raise_thread_flush(t, 1);
+        else if (flush_after_commits[t] == 1 && commit_valid && commit_thread == t)
+          flush_waited_on_ready++;
       end
 
     // decode
     decode_valid = 1'b0;
     g = make_group($urandom % 2);
+    offer_generation = flush_count[g.thread];
+    offer_is_directed = 0;
     if (probe_pending == 2 && decode_on[probe_thread]) begin
-      g = make_group(probe_thread);
+      g = next_offer(probe_thread);
       decode_valid = 1'b1;
     end else begin
       pick = (cycle % 2 == 0) ? 0 : 1;
       if (!decode_on[pick] || decode_ready[pick] !== 1'b1) pick = 1 - pick;
       if (decode_on[pick] && chance(decode_percent) || first_after_reset) begin
-        g = make_group(pick);
+        g = next_offer(pick);
         decode_valid = 1'b1;
       end
     end
@@ -682,6 +803,7 @@ module rename_unit_tb;
       clear_core();
       return;
     end
+    monitor_edge();
     if (probe_pending == 2 && decode_valid && decode_thread == probe_thread && decode_ready[probe_thread] === 1'b1) begin
       probe_gid = next_gid;
       probe_pending = 3;
@@ -697,6 +819,11 @@ module rename_unit_tb;
         if (states[i].oldest_group() <= next_gid - GROUP_RING)
           report_error($sformatf("bench: group %0d still held when its ring entry is reused", next_gid - GROUP_RING));
       group_table[next_gid % GROUP_RING] = driven_group();
+      held_valid[decode_thread] = 0;
+      if (offer_is_directed) begin
+        void'(directed[decode_thread].pop_front());
+        directed_gid[decode_thread] = next_gid;
+      end
       sample.decode_gid = next_gid;
       decode_edge[next_gid] = cycle;
       next_gid++;
@@ -705,6 +832,8 @@ module rename_unit_tb;
     if (commit_valid && commit_ready === 1'b1) begin
       t = commit_thread;
       void'(taken[t].pop_front());
+      if (flush_after_commits[t] > 0)
+        flush_after_commits[t]--;
       last_progress = cycle;
     end
     if (config_req_valid && config_req_ready === 1'b1) begin
@@ -721,6 +850,84 @@ module rename_unit_tb;
         void'(zero_checks.pop_front());
       end
     end
+  endfunction
+
+  // Transfers at the coming edge, as the ports show them.
+  function automatic void monitor_edge();
+    int t;
+    int c;
+    int order;
+    live_row_t entry;
+    live_row_t kept [$];
+
+    // commits
+    if (commit_valid) begin
+      t = commit_thread;
+      if (monitor_rows[t].size() == 0 || monitor_rows[t][0].row != commit_rob_row)
+        report_error($sformatf("core: commit of thread %0d row %0d, which is not the oldest live row of the thread",
+                               t, commit_rob_row));
+      if (flush_valid && flush_kind && flush_thread == t && commit_ready !== 1'b1)
+        report_error($sformatf("core: thread flush of thread %0d taken while its commit of row %0d waits", t,
+                               commit_rob_row));
+      if (commit_ready === 1'b1 && monitor_rows[t].size() > 0 && monitor_rows[t][0].row == commit_rob_row)
+        void'(monitor_rows[t].pop_front());
+    end
+
+    // dispatch
+    if (dispatch_valid === 1'b1 && dispatch_ready) begin
+      t = dispatch_thread;
+      entry.row = dispatch_rob_row;
+      entry.order = monitor_order;
+      monitor_rows[t].push_back(entry);
+      if (dispatch_checkpoint_valid === 1'b1) begin
+        monitor_ckpt_owner[dispatch_checkpoint] = t;
+        monitor_ckpt_order[dispatch_checkpoint] = monitor_order;
+      end
+      monitor_order++;
+    end
+
+    // decode
+    if (decode_valid && decode_ready[decode_thread] === 1'b1 && offer_generation != flush_count[decode_thread])
+      report_error($sformatf("decode: group of thread %0d formed before a flush of the thread is taken after it",
+                             decode_thread));
+
+    // flush
+    if (flush_valid) begin
+      t = flush_thread;
+      flush_count[t]++;
+      order = -1;
+      if (!flush_kind) begin
+        c = flush_checkpoint;
+        if (monitor_ckpt_owner[c] == t)
+          order = monitor_ckpt_order[c];
+        else
+          report_error($sformatf("core: branch flush of thread %0d names checkpoint %0d, which it does not hold",
+                                 t, c));
+      end
+      if (flush_kind || order >= 0) begin
+        foreach (monitor_rows[t][i])
+          if (!flush_kind && monitor_rows[t][i].order <= order)
+            kept.push_back(monitor_rows[t][i]);
+        monitor_rows[t] = kept;
+        foreach (monitor_ckpt_owner[k])
+          if (monitor_ckpt_owner[k] == t && (flush_kind || monitor_ckpt_order[k] >= order))
+            monitor_ckpt_owner[k] = -1;
+      end
+    end
+
+    // checkpoint releases
+    for (t = 0; t < 2; t++)
+      if (release_checkpoint_valid[t]) begin
+        c = release_checkpoint[5 * t +: 5];
+        // A deliberate release may name a checkpoint already handed out again, so it leaves the record alone.
+        if (deliberate_release[t])
+          deliberate_releases++;
+        else if (monitor_ckpt_owner[c] != t)
+          report_error($sformatf("core: release of checkpoint %0d of thread %0d, which a flush named or squashed or which is not held",
+                                 c, t));
+        else
+          monitor_ckpt_owner[c] = -1;
+      end
   endfunction
 
   function automatic void measure_probe();
@@ -760,6 +967,19 @@ module rename_unit_tb;
         latest_tag[t][e] = 32 * t + (e % 32);
     foreach (row_owner[r])
       row_owner[r] = -1;
+    withdrawn_offers = 0;
+    flush_waited_on_ready = 0;
+    flushes_behind_commits = 0;
+    deliberate_releases = 0;
+    monitor_order = 0;
+    decode_sticky = 0;
+    for (int t = 0; t < 2; t++) begin
+      release_off[t] = 0;
+      release_limit[t] = 4;
+      flush_after_commits[t] = -1;
+    end
+    foreach (pool_limit[k])
+      pool_limit[k] = 0;
     first_state = new();
     states.push_back(first_state);
     clear_core();
@@ -1026,6 +1246,10 @@ module rename_unit_tb;
 
     run_deep_flushes(16);
     run_row_rounds();
+    run_flush_behind_commits();
+    run_wrong_path();
+    run_sequence_wrap();
+    run_named_checkpoints();
   endtask
 
   function automatic int unresolved_branches(int t);
@@ -1356,7 +1580,11 @@ module rename_unit_tb;
     alone = window_groups[1];
     drain();
     window_groups[1] = 0;
+
+    // Thread 0's issue cap is written as 0, which stores 4, and its entries are not released, so that it
+    // stops after its first group.
     config_write('h03, 0);
+    release_off[0] = 1;
     wait_config();
     decode_on[0] = 1;
     decode_on[1] = 1;
@@ -1369,6 +1597,7 @@ module rename_unit_tb;
     if (window_groups[1] < alone - 2)
       report_error("thread 1 slowed down beside a capped thread 0");
     config_write('h03, 32);
+    release_off[0] = 0;
     wait_config();
     drain();
 
@@ -1378,8 +1607,8 @@ module rename_unit_tb;
       config_write(r, reset_cap_of(r));
       config_write(8 + r, reset_cap_of(r));
       config_write('h20 + r, 1 + r % 3);
-      config_write('h10 + r, 2 + r % 2);
-      config_write('h18 + r, 3);
+      config_write('h10 + r, least_level(r) + r % 2);
+      config_write('h18 + r, least_level(r) + 1);
     end
     config_write('h2A, 3);
     wait_config();
@@ -1421,18 +1650,22 @@ module rename_unit_tb;
 
     // thread 0 above target with its caps one above their floors, so that its room and not the delta
     // bounds each move
+    // The controller is stopped while the caps are written, so that no move of the last epoch overwrites them.
+    config_write('h2A, 0);
     config_write('h28, 0);
-    for (int r = 0; r < 7; r++)
-      config_write(r, 3 + r % 2);
     wait_config();
-    wait_cycles(60);
+    wait_cycles(6);
+    for (int r = 0; r < 7; r++)
+      config_write(r, least_level(r) + 1 + r % 2);
+    config_write('h2A, 1);
+    wait_config();
+    wait_cycles(110);
     for (int r = 0; r < 7; r++) begin
       config_read(r);
       config_read(8 + r);
     end
     wait_config();
 
-    // Floors of 3 can leave a four-uop group below its cap for good, so the caps go back before the drain.
     config_write('h2A, 0);
     for (int r = 0; r < 7; r++) begin
       config_write(r, reset_cap_of(r));
@@ -1536,6 +1769,13 @@ module rename_unit_tb;
     wait_cycles(150);
     drain();
     read_counters(0);
+
+    // error counters and flag after a reset
+    apply_reset(2);
+    wait_cycles(4);
+    for (int a = 'h44; a <= 'h46; a++)
+      config_read(a);
+    wait_config();
   endtask
 
   task automatic run_contention();
@@ -1613,6 +1853,657 @@ module rename_unit_tb;
     read_counters(1);
   endtask
 
+  // DIRECTED GROUPS
+  function automatic decode_group_t plain_group(int t);
+    decode_group_t g;
+    g.thread = t;
+    g.uop_valid = 4'b1111;
+    g.src_valid = '0;
+    g.src_fp = '0;
+    g.src_index = '0;
+    g.dst_valid = '0;
+    g.dst_fp = '0;
+    g.dst_index = '0;
+    g.branch = '0;
+    g.load = '0;
+    g.store = '0;
+    g.control = {$urandom, $urandom, $urandom, $urandom};
+    return g;
+  endfunction
+
+  function automatic decode_group_t store_group(int t, int stores);
+    decode_group_t g;
+    g = plain_group(t);
+    for (int s = 0; s < stores; s++)
+      g.store[s] = 1'b1;
+    return g;
+  endfunction
+
+  function automatic decode_group_t load_group(int t);
+    decode_group_t g;
+    g = plain_group(t);
+    g.load = 4'b1111;
+    return g;
+  endfunction
+
+  // Offers group g of thread t and waits until decode has taken it.
+  task automatic offer_directed(int t, decode_group_t g, output int gid);
+    int limit;
+    directed[t].push_back(g);
+    decode_on[t] = 1;
+    decode_percent = 100;
+    limit = 0;
+    while (directed[t].size() > 0 && limit < 400) begin
+      wait_cycles(1);
+      limit++;
+    end
+    decode_on[t] = 0;
+    gid = directed_gid[t];
+    if (limit >= 400)
+      report_error($sformatf("directed group of thread %0d was not taken by decode", t));
+  endtask
+
+  task automatic offer_all_directed(int limit_cycles);
+    int limit;
+    decode_percent = 100;
+    for (int t = 0; t < 2; t++)
+      decode_on[t] = directed[t].size() > 0;
+    limit = 0;
+    while (limit < limit_cycles) begin
+      wait_cycles(1);
+      for (int t = 0; t < 2; t++)
+        decode_on[t] = directed[t].size() > 0;
+      limit++;
+    end
+  endtask
+
+  function automatic int taken_index(int t, int gid);
+    foreach (taken[t][i])
+      if (taken[t][i].gid == gid)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void expect_dispatched(int gid, bit dispatched, string what);
+    if (dispatch_edge.exists(gid) != dispatched)
+      report_error($sformatf("%s: group %0d %s", what, gid, dispatched ? "was not renamed" : "was renamed"));
+  endfunction
+
+  task automatic reset_configuration(bit pools = 0);
+    for (int t = 0; t < 2; t++)
+      for (int r = 0; r < 7; r++) begin
+        config_write(8 * t + r, reset_cap(r));
+        config_write('h10 + 8 * t + r, reset_floor(r));
+      end
+    for (int r = 0; r < 7; r++)
+      config_write('h20 + r, 1);
+    config_write('h28, 0);
+    config_write('h29, 1024);
+    config_write('h2A, 0);
+    if (pools)
+      for (int r = RES_ISSUE; r <= RES_STORE; r++)
+        config_write('h2C + r - RES_ISSUE, pool_of(r));
+    wait_config();
+  endtask
+
+  // The controller moves `delta` of resource `res` from thread 1 to thread 0 at the end of each short epoch,
+  // down to thread 1's floor, and is then stopped.
+  task automatic move_cap_to_thread0(int res, int delta_value);
+    for (int r = 0; r < 7; r++)
+      config_write('h20 + r, r == res ? delta_value : 0);
+    config_write('h28, 1000);
+    config_write('h29, 16);
+    config_write('h2A, 1);
+    wait_config();
+    wait_cycles(60);
+    config_write('h2A, 0);
+    wait_config();
+  endtask
+
+  // QUEUE POOLS
+  task automatic run_pool();
+    int gid;
+    decode_group_t g;
+    drain();
+    reset_configuration();
+    traffic_defaults();
+    decode_on[0] = 0;
+    decode_on[1] = 0;
+    dispatch_percent = 100;
+    commit_delay = 2;
+    release_percent = 100;
+    for (int k = 0; k < 3; k++)
+      pool_limit[k] = pool_of(RES_ISSUE + k);
+
+    // Thread 1 holds its cap of 16 stores, and the controller then moves four store entries to thread 0,
+    // so that the caps of 20 and 12 add up to more than the pool of 32.
+    release_off[0] = 1;
+    release_off[1] = 1;
+    for (int i = 0; i < 4; i++)
+      offer_directed(1, store_group(1, 4), gid);
+    settle();
+    config_write('h18 + RES_STORE, 12);
+    move_cap_to_thread0(RES_STORE, 1);
+    config_read(RES_STORE);
+    config_read(8 + RES_STORE);
+
+    // thread 0 takes what the pool leaves, 16 stores, and its last group waits under a cap of 20
+    for (int i = 0; i < 5; i++)
+      directed[0].push_back(store_group(0, 4));
+    offer_all_directed(30);
+    gid = directed_gid[0];
+    expect_dispatched(gid, 0, "store pool shared with thread 1's 16 stores");
+    if (outstanding[0][2] != 16)
+      report_error($sformatf("thread 0 holds %0d stores beside thread 1's 16, expected 16", outstanding[0][2]));
+    config_read('h30 + RES_STORE);
+    config_read('h38 + RES_STORE);
+    wait_config();
+    release_off[1] = 0;
+    wait_cycles(20);
+    expect_dispatched(gid, 1, "store pool after thread 1's release");
+    release_off[0] = 0;
+    drain();
+
+    // programmed caps of 24 and 24 above the store pool, both threads offering six groups of four stores
+    reset_configuration();
+    config_write(RES_STORE, 24);
+    config_write(8 + RES_STORE, 24);
+    wait_config();
+    release_off[0] = 1;
+    release_off[1] = 1;
+    for (int i = 0; i < 12; i++)
+      directed[i % 2].push_back(store_group(i % 2, 4));
+    offer_all_directed(40);
+    if (outstanding[0][2] + outstanding[1][2] != 32)
+      report_error($sformatf("both threads hold %0d stores under caps of 24, expected the pool of 32",
+                             outstanding[0][2] + outstanding[1][2]));
+    config_read('h30 + RES_STORE);
+    config_read('h38 + RES_STORE);
+    wait_config();
+    release_off[0] = 0;
+    release_off[1] = 0;
+    drain();
+
+    // issue queue pool of 64, then load queue pool of 48, with caps of 255
+    set_caps(255);
+    release_off[0] = 1;
+    release_off[1] = 1;
+    for (int i = 0; i < 28; i++) begin
+      g = plain_group(i % 2);
+      if (i % 2)
+        g.uop_valid = 4'b0011;
+      directed[i % 2].push_back(g);
+    end
+    offer_all_directed(40);
+    if (outstanding[0][0] + outstanding[1][0] < 61)
+      report_error($sformatf("both threads hold %0d issue entries, expected the pool of 64 or nearly",
+                             outstanding[0][0] + outstanding[1][0]));
+    read_occupancies();
+    wait_config();
+    release_off[0] = 0;
+    release_off[1] = 0;
+    drain();
+
+    // groups of two uops beside 60 issue entries of a thread that has nothing more to rename
+    for (int t = 0; t < 2; t++) begin
+      release_off[0] = 1;
+      release_off[1] = 1;
+      for (int i = 0; i < 15; i++)
+        directed[1 - t].push_back(plain_group(1 - t));
+      offer_all_directed(30);
+      for (int i = 0; i < 3; i++) begin
+        g = plain_group(t);
+        g.uop_valid = 4'b0011;
+        directed[t].push_back(g);
+      end
+      offer_all_directed(20);
+      expect_dispatched(directed_gid[t], 0, "third group of two uops beside 60 issue entries");
+      release_off[0] = 0;
+      release_off[1] = 0;
+      drain();
+    end
+
+    release_off[0] = 1;
+    release_off[1] = 1;
+    for (int i = 0; i < 16; i++)
+      directed[i % 2].push_back(load_group(i % 2));
+    offer_all_directed(40);
+    if (outstanding[0][1] + outstanding[1][1] != 48)
+      report_error($sformatf("both threads hold %0d loads, expected the pool of 48",
+                             outstanding[0][1] + outstanding[1][1]));
+    read_occupancies();
+    wait_config();
+    release_off[0] = 0;
+    release_off[1] = 0;
+    drain();
+
+    // A store pool written as 20 below the 32 stores held: no store is taken until the sum is at most 16,
+    // while groups without stores go on.
+    reset_configuration();
+    config_write(RES_STORE, 24);
+    wait_config();
+    release_off[0] = 1;
+    release_off[1] = 1;
+    for (int i = 0; i < 8; i++)
+      directed[i % 2].push_back(store_group(i % 2, 4));
+    offer_all_directed(30);
+    config_write('h2E, 20);
+    config_read('h2E);
+    wait_config();
+    offer_directed(0, store_group(0, 4), gid);
+    for (int i = 0; i < 3; i++)
+      directed[1].push_back(plain_group(1));
+    offer_all_directed(20);
+    expect_dispatched(gid, 0, "store pool written below the stores held");
+    expect_dispatched(directed_gid[1], 1, "group without stores beside a full store pool");
+    release_percent = 20;
+    release_off[1] = 0;
+    for (int limit = 0; limit < 200 && outstanding[1][2] > 0; limit++)
+      wait_cycles(1);
+    wait_cycles(8);
+    expect_dispatched(gid, 1, "store pool written below the stores held, after thread 1's release");
+    release_off[0] = 0;
+    release_percent = 100;
+    drain();
+
+    // pool sizes written below 4 store 4, and a group of four stores and four loads still goes through
+    config_write('h2C, 0);
+    config_write('h2D, 3);
+    config_write('h2E, 1);
+    for (int a = 'h2C; a <= 'h2E; a++)
+      config_read(a);
+    wait_config();
+    release_off[0] = 1;
+    offer_directed(0, store_group(0, 4), gid);
+    settle();
+    expect_dispatched(gid, 1, "store pool written as 1");
+    offer_directed(0, load_group(0), gid);
+    wait_cycles(10);
+    expect_dispatched(gid, 0, "issue pool written as 0 beside four issue entries held");
+    release_off[0] = 0;
+    wait_cycles(10);
+    expect_dispatched(gid, 1, "issue pool written as 0 after the release");
+    config_write('h2E, 255);
+    config_read('h2E);
+    reset_configuration(1);
+    drain();
+
+    // Thread 0 holds the whole store pool under a cap of 32 and takes each store that returns with a group of
+    // one store, while thread 1 waits with a group of two. Thread 1's claim on the pool stops thread 0 for an
+    // edge, so that two entries come free.
+    config_write(RES_STORE, 32);
+    config_write(8 + RES_STORE, 32);
+    wait_config();
+    g = plain_group(0);
+    g.uop_valid = 4'b0001;
+    g.store = 4'b0001;
+    for (int i = 0; i < 100; i++)
+      directed[0].push_back(g);
+    release_off[0] = 1;
+    decode_on[0] = 1;
+    decode_percent = 100;
+    for (int limit = 0; limit < 100 && outstanding[0][2] < 32; limit++)
+      wait_cycles(1);
+    release_limit[0] = 1;
+    release_off[0] = 0;
+    wait_cycles(10);
+    g = plain_group(1);
+    g.uop_valid = 4'b0011;
+    g.store = 4'b0011;
+    offer_directed(1, g, gid);
+    wait_cycles(20);
+    expect_dispatched(gid, 1, "two stores beside a thread that takes each returned store");
+    if (dispatch_edge.exists(gid))
+      $display("CHECK %s: %0d", "cycles from decode to dispatch of the two-store group beside the stream",
+               dispatch_edge[gid] - decode_edge[gid]);
+    if (directed[0].size() == 0)
+      report_error("bench: thread 0's stream of one-store groups ran out");
+    directed[0].delete();
+    decode_on[0] = 0;
+    release_limit[0] = 4;
+    reset_configuration(1);
+    foreach (pool_limit[k])
+      pool_limit[k] = 0;
+    drain();
+    read_counters(1);
+  endtask
+
+  // CAPS AND FLOORS BELOW ONE GROUP'S NEED
+  task automatic run_least_caps();
+    int gid;
+    int first;
+    drain();
+    reset_configuration();
+    traffic_defaults();
+    decode_on[0] = 0;
+    decode_on[1] = 0;
+    dispatch_percent = 100;
+    commit_delay = 2;
+    release_percent = 100;
+
+    // every cap and floor written below its least value
+    for (int t = 0; t < 2; t++)
+      for (int r = 0; r < 7; r++) begin
+        config_write(8 * t + r, (t + r) % 4);
+        config_read(8 * t + r);
+        config_write('h10 + 8 * t + r, 3 - (t + r) % 4);
+        config_read('h10 + 8 * t + r);
+      end
+    config_write(RES_INT, 'h103);
+    config_read(RES_INT);
+    reset_configuration();
+
+    // Thread 1's store floor and cap written as 2 store 4, and the controller lowers the cap to that floor.
+    config_write('h18 + RES_STORE, 2);
+    config_write(8 + RES_STORE, 2);
+    config_read(8 + RES_STORE);
+    config_write(8 + RES_STORE, 16);
+    wait_config();
+    move_cap_to_thread0(RES_STORE, 20);
+    config_read(RES_STORE);
+    config_read(8 + RES_STORE);
+    wait_config();
+
+    // a group of four stores waits for thread 1's two held stores, then goes through
+    release_off[1] = 1;
+    offer_directed(1, store_group(1, 2), gid);
+    offer_directed(1, store_group(1, 4), gid);
+    wait_cycles(20);
+    expect_dispatched(gid, 0, "four stores beside two held under a store cap of 4");
+    release_off[1] = 0;
+    wait_cycles(10);
+    expect_dispatched(gid, 1, "four stores under a store cap of 4 after the release");
+
+    // A cap written below what the thread holds stops only groups that need that resource.
+    release_off[0] = 1;
+    offer_directed(0, load_group(0), gid);
+    offer_directed(0, load_group(0), gid);
+    settle();
+    config_write(RES_LOAD, 4);
+    config_read('h30 + RES_LOAD);
+    wait_config();
+    offer_directed(0, plain_group(0), gid);
+    wait_cycles(8);
+    expect_dispatched(gid, 1, "group without loads under a load cap below the loads held");
+    offer_directed(0, load_group(0), gid);
+    wait_cycles(8);
+    expect_dispatched(gid, 0, "four loads under a load cap below the loads held");
+    release_off[0] = 0;
+    wait_cycles(10);
+    expect_dispatched(gid, 1, "four loads after the release");
+    config_write(RES_LOAD, reset_cap(RES_LOAD));
+    wait_config();
+
+    // checkpoint and ROB caps written as 0 store 1
+    full_groups = 1;
+    resolve_delay = 1000;
+    config_write(8 + RES_CKPT, 0);
+    config_read(8 + RES_CKPT);
+    wait_config();
+    offer_groups(1, 1, 1);
+    first = next_gid - 1;
+    offer_groups(1, 1, 1);
+    gid = next_gid - 1;
+    wait_cycles(20);
+    expect_dispatched(first, 1, "branch under a checkpoint cap written as 0");
+    expect_dispatched(gid, 0, "second branch under a checkpoint cap of 1");
+    resolve_delay = 2;
+    wait_cycles(20);
+    expect_dispatched(gid, 1, "second branch after the first resolved");
+    config_write(8 + RES_ROB, 0);
+    config_read(8 + RES_ROB);
+    wait_config();
+    offer_groups(1, 6, 0);
+    settle();
+    expect_dispatched(next_gid - 1, 1, "groups under a ROB cap written as 0");
+    reset_configuration();
+    drain();
+    read_counters(1);
+  endtask
+
+  // THREAD FLUSH BEHIND COMMITS
+  // A branch flush of one thread starts a walk, so the other thread's commits take turns with it and meet
+  // commit_ready low. That thread then commits a few rows, the last of them a faulting row with a partial
+  // mask, and raises a thread flush with the last commit, or as soon after as it is taken.
+  task automatic run_flush_behind_commits();
+    int walker;
+    int flusher;
+    int waited;
+    int limit;
+    probe_flushes = 1;
+    waited = flush_waited_on_ready;
+    drain();
+    reset_configuration();
+    for (int round = 0; round < 6; round++) begin
+      walker = round % 2;
+      flusher = 1 - walker;
+      traffic_defaults();
+      decode_on[0] = 0;
+      decode_on[1] = 0;
+      full_groups = 1;
+      dst_percent = 40;
+      dispatch_percent = 100;
+      release_percent = 100;
+      resolve_delay = 1000;
+      commit_delay = 1000;
+      offer_groups(walker, 20, 1);
+      offer_groups(flusher, 16, 0);
+      settle();
+      commit_delay = 2;
+      force_flush(0, walker);
+      flush_fault_slot[flusher] = 1 + $urandom % 4;
+      flush_wait[flusher] = 0;
+      flush_after_commits[flusher] = 2 + round;
+      decode_on[flusher] = 1;
+      limit = 0;
+      while (flush_after_commits[flusher] >= 0 && limit < 200) begin
+        wait_cycles(1);
+        limit++;
+      end
+      wait_cycles(20);
+      decode_on[flusher] = 0;
+      release_everything();
+    end
+    $display("CHECK %s: %0d", "cycles a last commit ahead of a thread flush met commit_ready low",
+             flush_waited_on_ready - waited);
+    if (flush_waited_on_ready == waited)
+      report_error("no commit ahead of a thread flush met commit_ready low");
+    read_counters(1);
+  endtask
+
+  // WRONG-PATH GROUP AT DECODE
+  // Thread t's input queue is full behind a full output queue, and decode holds a wrong-path group when the
+  // branch flush comes. Decode withdraws it, and the corrected group reads every register that the branch
+  // row's younger slots and the wrong path wrote.
+  task automatic run_wrong_path();
+    decode_group_t g;
+    int branch_gid;
+    int gid;
+    int limit;
+    int withdrawn;
+    withdrawn = withdrawn_offers;
+    drain();
+    reset_configuration();
+    for (int round = 0; round < 4; round++) begin
+      int t;
+      t = round % 2;
+      traffic_defaults();
+      decode_on[0] = 0;
+      decode_on[1] = 0;
+      dispatch_percent = 100;
+      release_percent = 100;
+      resolve_delay = 1000;
+      commit_delay = 1000;
+      g = plain_group(t);
+      g.dst_valid = 4'b1101;
+      g.dst_index = {5'd3, 5'd2, 5'd0, 5'd1};
+      g.branch[1] = 1'b1;
+      offer_directed(t, g, branch_gid);
+      settle();
+      dispatch_percent = 0;
+      for (int i = 0; i < 4; i++) begin
+        g = plain_group(t);
+        g.dst_valid = 4'b1111;
+        g.dst_fp = 4'(round);
+        for (int s = 0; s < 4; s++)
+          g.dst_index[5 * s +: 5] = 5'(1 + (i + s) % 7);
+        offer_directed(t, g, gid);
+      end
+      g = plain_group(t);
+      g.dst_valid = 4'b1111;
+      g.dst_index = {5'd7, 5'd6, 5'd5, 5'd4};
+      directed[t].push_back(g);
+      decode_on[t] = 1;
+      wait_cycles(4);
+      if (decode_ready[t] !== 1'b0 || directed[t].size() != 1)
+        report_error("bench: the wrong-path group is not waiting at a full input queue");
+      force_flush(0, t, branch_gid);
+      g = plain_group(t);
+      g.src_valid = 8'hff;
+      g.src_fp = {4'(round), 4'(round)};
+      for (int k = 0; k < 8; k++)
+        g.src_index[5 * k +: 5] = 5'(k);
+      directed[t].push_back(g);
+      dispatch_percent = 100;
+      limit = 0;
+      while (directed[t].size() > 0 && limit < 100) begin
+        wait_cycles(1);
+        limit++;
+      end
+      decode_on[t] = 0;
+      settle();
+      expect_dispatched(directed_gid[t], 1, "corrected group after the flush");
+      release_everything();
+    end
+    $display("CHECK %s: %0d", "wrong-path offers withdrawn", withdrawn_offers - withdrawn);
+    if (withdrawn_offers - withdrawn < 4)
+      report_error("decode withdrew fewer wrong-path groups than flushes");
+    read_counters(1);
+  endtask
+
+  // SEQUENCE NUMBERS BEHIND A STALLED ROW
+  // A load row of thread t stays uncommitted while six branch flushes pass, each with 20 wrong-path rows
+  // behind the branch and five kept rows ahead of it. Done four times on thread 0 and twice on thread 1,
+  // so that the rows of a round lie at many places of the sequence number range.
+  task automatic run_sequence_wrap();
+    decode_group_t g;
+    int t;
+    int gid;
+    drain();
+    reset_configuration();
+    for (int pass = 0; pass < 6; pass++) begin
+      t = pass < 4 ? 0 : 1;
+      traffic_defaults();
+      decode_on[0] = 0;
+      decode_on[1] = 0;
+      full_groups = 1;
+      dst_percent = 10;
+      dispatch_percent = 100;
+      release_percent = 100;
+      resolve_delay = 1000;
+      commit_delay = 1000;
+      config_write(8 * t + RES_ROB, 64);
+      wait_config();
+      g = plain_group(t);
+      g.load[0] = 1'b1;
+      g.dst_valid = 4'b0011;
+      g.dst_index = {5'd0, 5'd0, 5'd9, 5'd8};
+      offer_directed(t, g, gid);
+      for (int round = 0; round < 6; round++) begin
+        offer_groups(t, 1, 1);
+        offer_groups(t, 4, 0);
+        offer_groups(t, 1, 1);
+        gid = next_gid - 1;
+        offer_groups(t, 20, 0);
+        settle();
+        if (taken_index(t, gid) < 0)
+          report_error($sformatf("branch group %0d of thread %0d was not renamed behind the stalled row", gid, t));
+        force_flush(0, t, gid);
+        wait_cycles(4);
+      end
+      read_occupancies();
+      wait_config();
+      release_everything();
+    end
+    reset_configuration();
+    read_counters(1);
+  endtask
+
+  // NAMED CHECKPOINTS
+  // Twenty mispredicted branches in a row under a checkpoint cap of 16, then a checkpoint freed by a flush
+  // that is the only free one, so that the next branch of the thread takes it and a flush restores that
+  // branch's map.
+  task automatic run_named_checkpoints();
+    int t;
+    int other;
+    int gid;
+    int index;
+    int named;
+    drain();
+    reset_configuration();
+    for (int pass = 0; pass < 2; pass++) begin
+      t = pass;
+      other = 1 - t;
+      traffic_defaults();
+      decode_on[0] = 0;
+      decode_on[1] = 0;
+      full_groups = 1;
+      dst_percent = 30;
+      dispatch_percent = 100;
+      release_percent = 100;
+      resolve_delay = 1000;
+      commit_delay = 2;
+      for (int round = 0; round < 20; round++) begin
+        offer_groups(t, 1, 1);
+        gid = next_gid - 1;
+        for (int i = 0; i < round % 3; i++)
+          offer_groups(t, 1, $urandom % 2);
+        settle();
+        if (taken_index(t, gid) < 0)
+          report_error($sformatf("branch %0d of thread %0d, mispredicted branch %0d in a row, was not renamed", gid,
+                                 t, round + 1));
+        force_flush(0, t, gid);
+        wait_cycles(2);
+      end
+      config_read('h30 + 8 * t + RES_CKPT);
+      wait_config();
+      release_everything();
+
+      resolve_delay = 1000;
+      commit_delay = 1000;
+      for (int i = 0; i < 16; i++)
+        offer_groups(other, 1, 1);
+      for (int i = 0; i < 16; i++)
+        offer_groups(t, 1, 1);
+      gid = next_gid - 1;
+      settle();
+      index = taken_index(t, gid);
+      named = index >= 0 ? taken[t][index].ckpt : -1;
+      force_flush(0, t, gid);
+      dst_percent = 100;
+      offer_groups(t, 2, 0);
+      dst_percent = 30;
+      offer_groups(t, 1, 1);
+      gid = next_gid - 1;
+      settle();
+      index = taken_index(t, gid);
+      if (index < 0 || taken[t][index].ckpt != named)
+        report_error($sformatf("branch %0d of thread %0d did not take checkpoint %0d, the only free one", gid, t,
+                               named));
+      dst_percent = 100;
+      offer_groups(t, 3, 0);
+      settle();
+      force_flush(0, t, gid);
+      src_percent = 100;
+      offer_groups(t, 2, 0);
+      settle();
+      read_occupancies();
+      wait_config();
+      release_everything();
+    end
+    read_counters(1);
+  endtask
+
   task automatic run_random();
     for (int phase = 0; phase < 5; phase++) begin
       decode_percent = 40 + $urandom % 61;
@@ -1629,6 +2520,7 @@ module rename_unit_tb;
       thread_flush_per_mille = $urandom % 20;
       resp_ready_percent = 30 + $urandom % 71;
       any_order_percent = $urandom % 80;
+      decode_sticky = chance(50);
       if (chance(50))
         config_write($urandom % 16, 8 + $urandom % 60);
       if (chance(40)) begin
@@ -1664,13 +2556,23 @@ module rename_unit_tb;
       "workload": run_workload();
       "reset": run_reset();
       "flush": run_flush();
-      "caps": run_caps();
+      "caps": begin
+        run_caps();
+        run_pool();
+        run_least_caps();
+      end
       "config": run_config();
       "parity": run_parity();
       "contention": run_contention();
       "back_to_back": run_back_to_back();
       "bank": run_bank();
       "random": run_random();
+      "pool": run_pool();
+      "least_caps": run_least_caps();
+      "flush_behind_commits": run_flush_behind_commits();
+      "wrong_path": run_wrong_path();
+      "sequence_wrap": run_sequence_wrap();
+      "named_checkpoints": run_named_checkpoints();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1701,9 +2603,11 @@ module rename_unit_tb;
       if (latency_worst > 4 || latency_count == 0) report_error("rename latency above 4 or not measured");
       if (restore_worst > 4 || restore_count == 0) report_error("restore latency above 4 or not measured");
     end
-    if (test_name == "flush" || test_name == "workload")
+    $display("CHECK %s: %0d", "thread flushes behind commits", flushes_behind_commits);
+    $display("CHECK %s: %0d", "releases beside flushes on purpose", deliberate_releases);
+    if (test_name == "flush" || test_name == "workload" || test_name == "flush_behind_commits")
       $display("CHECK %s: %0d (worst %0d)", "restore latency probes", restore_count, restore_worst);
-    if (test_name == "flush" && restore_worst > 4)
+    if ((test_name == "flush" || test_name == "flush_behind_commits") && restore_worst > 4)
       report_error($sformatf("restore latency %0d above 4", restore_worst));
     if (test_name == "back_to_back") begin
       $display("CHECK %s: %0d missed cycles", "one group per cycle", back_to_back_misses);

@@ -60,8 +60,28 @@ Open
 
 * The timing audit (sdc, constrained, exceptions, clocks), goals and record had not reported when the
   run was stopped with the session that started it, so ``runs/signoff.csv`` was not written. In run 006 the
-  audit took about 48 minutes and passed on the same constraints. The audit was started again on its own
-  (``--only bench,goals,clocks,sdc,constrained,exceptions``); the README gives its result if it finished.
+  audit took about 48 minutes and passed on the same constraints.
+
+Second whole run on the same layout
+-----------------------------------
+
+``make signoff THREADS=8`` was run again on this layout at commit 2d2cfcb, with nothing to rebuild. It took 53
+minutes and ended with every check passed except the record::
+
+    PASS  exceptions   3 of 3 items passed, 3203 s
+    PASS  clocks       10 of 10 items passed, 3204 s
+    PASS  constrained  19 of 19 items passed, 3204 s
+    PASS  sdc          20 of 20 items passed, 3208 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rename_unit:record: remove the row
+    SIGNOFF FAIL rename_unit (not signed off): 28 passed; failed: record; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The record fails only because ``signoff/pending`` still held the row for the missing record. The run's
+layout checks and its timing audit stand for this layout. Its function checks (bench, mutants, coverage, rtl)
+do not count, since the RTL and testbench were being changed in the working tree while they ran, for the
+second review of the plan. That change moved the design on, so the next whole run is on new RTL (run 010).
 * The macro power is the specification's estimate, so the drop at the spine is an estimate.
 
 .. image:: 009-signoff-settled.png

@@ -9,7 +9,7 @@ and area is the standard-cell and macro area with its utilization. Run 006 gives
 figures, on extracted parasitics at SS and FF. Runs 002 to 006 ran on the
 working tree after commit 4a56328, with the clock tree, routing and finishing scripts of this
 record and the RTL as it stood at the time of each run. Runs 007 and 008 read power and IR alone on
-run 006's layout, run 008 with its supply wiring replaced by the new grid. Run 009 rebuilt the whole
+run 006's layout, run 008 with its supply wiring replaced by the new grid. Runs 009 and 010 rebuilt the whole
 design from an empty build folder.
 
 .. list-table::
@@ -106,6 +106,15 @@ design from an empty build folder.
      - 85
      - 0
      - 10,852 (55%)
+   * - 010
+     - 423b199
+     - sign-off, SIGNOFF PASS
+     - +41.7
+     - 0
+     - +7.3
+     - 21
+     - 0
+     - 10,744 (54%)
 
 Records of the runs that decided something:
 
@@ -116,3 +125,4 @@ Records of the runs that decided something:
 * *Run 007: feed points at every strap crossing*
 * *Run 008: M7 straps every 8.1 um*
 * *Run 009: sign-off on the settled RTL*
+* *Run 010: sign-off after the second review*

@@ -108,6 +108,90 @@ commit 296acb5 (15 of 15 items, CI run of that commit), and again in the final s
        was lowered on M2 to M4 and removed on M5 to M7; 39 tracks of overflow remained, all beside free tracks, and
        detailed routing ended with no violation.
 
+Second review
+-------------
+
+A second reading of the plan and the requirements worked six more cases through the plan, without running anything.
+Each case got a directed test or a port assertion, run first on the RTL as it stood (commit 2d2cfcb) and then on the
+changed RTL (commit 854d73b). A review of that change by a reader who had no part in it found one more case (S7).
+The testbench results are from ``signoff run --only bench,mutants,coverage`` on the testbench of commit 01a0bc6:
+bench 15 of 15, no surviving mutant in the default draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Store pool 32, caps 16 and 16, thread 1 holds 16 stores. The controller moves 4 entries to the priority thread 0
+       (caps 20 and 12), and thread 0 fills up to its cap. The threads hold 36 stores in a pool of 32. Caps written to
+       add up to more than a pool do the same.
+     - high
+     - Programmable pool sizes for the issue, load and store queues (reset 64, 48 and 32). A group also needs the
+       pool's space, the pool less both threads' occupancy, kept in a register like headroom.
+     - ``+test=caps`` (pool rounds): controller move, programmed caps above the pool, a pool written below what is
+       held. The testbench checks at every dispatch that both threads stay within the pool. Old RTL fails (36 stores
+       in 32), new RTL passes.
+   * - S2
+     - A walk runs and commits are back-pressured. Thread 0's commit of row 9 waits at the pins when the core raises a
+       thread flush. The walk frees row 9's new tags, and the waiting commit, taken later, frees them again.
+     - high
+     - The core raises a thread flush only when its last commit of the thread is taken at or before the flush edge.
+       The interface states it (Commit) and the testbench asserts it at the ports.
+     - ``+test=flush`` (flush behind commits): six rounds with the last commit back-pressured and the thread flush
+       raised as soon as the rule allows, restore latency 4 at worst. The assertion fired on a driver that broke the
+       rule. Passes on both RTLs, since the unit has nothing to change.
+   * - S3
+     - Thread 0's input queue is full and decode holds a wrong-path group W. A flush is taken at edge ``f``, ready rises
+       at ``f + 1``, and W is taken at ``f + 2`` and renamed as the first correct-path group.
+     - high
+     - Decode takes the flush at the same edge and withdraws every older-path group of the thread from the cycle after
+       it. The interface states it (Flush) and the testbench asserts it at the decode port.
+     - ``+test=flush`` (wrong path) and the random runs, whose decode holds offers in half their phases. The
+       assertion fired on a decode that kept its offer. Passes on both RTLs.
+   * - S4
+     - Row 0 waits on memory while five branch flushes of 20 wrong-path rows each pass. Without a rewind of the
+       sequence number, row 0 compares as younger than the last branch and is squashed while still live.
+     - high
+     - Already handled: a branch flush sets the thread's next sequence number to one after the branch row's, so the
+       rows not squashed keep consecutive numbers. The plan now explains why.
+     - ``+test=flush`` (sequence wrap): a held load row through six flushes of 20 rows, in six passes, then committed
+       with the model's results. Passes on both RTLs.
+   * - S5
+     - It was not said who frees the mispredicted branch's own checkpoint. If neither does, each misprediction leaks
+       one. If both do, a late release frees the checkpoint that a new branch has since taken.
+     - high
+     - Already specified: the flush frees the named checkpoint and the core sends no release for it or for the ones
+       it squashed. The testbench asserts the core's side.
+     - ``+test=flush`` (named checkpoints): 20 mispredictions in a row under a checkpoint cap of 16, then a freed id
+       handed to a new branch and restored from. Passes on both RTLs.
+   * - S6
+     - Thread 1's store floor is 2 and the controller lowers its cap to 2. Its next group holds four stores and can
+       never be renamed, even with no store outstanding. A checkpoint cap of 0 blocks every branch.
+     - high
+     - Caps and floors never go below one group's largest need (4, or 1 for ROB rows and checkpoints). Writes store
+       the minimum, and the controller stops at the floors.
+     - ``+test=caps`` (minimum caps): every cap and floor written below its minimum, a four-store group under a
+       floor written as 2, caps of 0 for checkpoints and ROB rows. Old RTL fails (a cap of 0 reads back 0), new RTL
+       passes.
+   * - S7
+     - Store caps of both threads written 32 with a pool of 32. Thread 0 sends one-store groups every cycle and the
+       core frees one a cycle, so the pool always has one entry free. Thread 1's two-store group is refused at every
+       edge and never renamed.
+     - medium
+     - The thread with the first claim, whose head fits its own headroom but not a pool, claims that pool, and at the
+       next edge the other thread takes nothing from it.
+     - ``+test=caps`` (pool rounds): thread 1's two-store group is dispatched 3 cycles after decode takes it.
+
+Reading the RTL for S1 showed one more fault: a group was refused when its thread's cap stood below occupancy for a
+resource that the group does not need at all. The interface allows it, and the reference model took it. The
+minimum-cap round now renames a group without loads while its thread's load cap is below its load occupancy, which
+fails on the old RTL and passes on the new.
+
 Risks
 -----
 
@@ -123,7 +207,9 @@ Two risks were noted without a failing case.
        at SS than typical, which would put a real macro's read data near 305 ps against the derated 240 ps.
      - The macro read paths must keep at least 65 ps of setup slack at SS in the routed timing, so that a 305 ps
        macro would still meet. Run 009: the worst setup slack of any path at SS is +67.8 ps in sign-off, so every
-       macro read path keeps at least that.
+       macro read path keeps at least that. Run 010's worst path at SS is +41.7 ps, on a flush input, so the macro
+       paths were read on their own with ``report_checks -from`` and ``-to`` the 14 macros, on the sign-off run's SS
+       parasitics and constraints (a one-off query, not kept as a check): reads +88.3 ps, writes +68.6 ps.
    * - The static drop is read from single feed points rather than from the redistribution layer's lines. A hand
        estimate came near 16 mV of the 21 mV allowed.
      - The first static IR run reports the worst drop on each rail and where it lies. We compare it with the hand

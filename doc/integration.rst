@@ -133,9 +133,8 @@ Port delays are counted from the mean clock arrival at the block's registers. Th
 ``clk`` to the pin early by that insertion delay, so that the block's registers are clocked together with the top's
 registers. The timing models carry the insertion delay as their clock tree path.
 
-The figures below were measured by ``make handoff`` on the routed layout whose database checksum begins with
-``d71bec96`` (``build/handoff/manifest.txt``), a routed layout of the flow of run 006, built before the RTL freeze.
-They have not been measured again on run 009's layout. Times are in ps at the register clock pins, midway between early and late arrival,
+The figures below were measured by ``make handoff`` on run 010's routed layout (commit 423b199, database checksum
+beginning with ``97b1542f`` in ``build/handoff/manifest.txt``). Times are in ps at the register clock pins, midway between early and late arrival,
 with derates. Skew here is the spread from the earliest to the latest flop, internal flops included. The window of
 30 ps around the mean that the port registers must meet is judged by sign-off.
 
@@ -148,20 +147,20 @@ with derates. Skew here is the spread from the earliest to the latest flop, inte
      - flop skew
      - register files, min to max
    * - SS
-     - 236.4
-     - 224.8 to 274.1
-     - 49.3
-     - 277.4 to 325.9
+     - 213.5
+     - 192.8 to 244.9
+     - 52.0
+     - 275.5 to 308.1
    * - TT
-     - 178.6
-     - 170.6 to 200.0
-     - 29.4
-     - 205.8 to 239.1
+     - 162.0
+     - 147.0 to 184.4
+     - 37.4
+     - 203.8 to 229.7
    * - FF
-     - 146.6
-     - 139.0 to 162.1
-     - 23.1
-     - 166.2 to 194.5
+     - 133.4
+     - 121.5 to 156.4
+     - 34.9
+     - 163.7 to 186.8
 
 ``build/handoff/clock_SS.rpt`` and its TT and FF twins hold these figures, with the earliest and latest pin, for the
 layout that the views come from.
@@ -177,6 +176,13 @@ transfer on every port. The full behaviour is given in *Rename unit interface* (
 
 Because the readies depend on the pin in the same cycle, ``rst_n`` must meet the input budget of 551 ps like any
 other input, and the top level must deliver it synchronous to ``core_clk``.
+
+The reset values of the issue, load and store queue pool sizes (registers ``0x2C`` to ``0x2E``) are 64, 48 and 32.
+When the core's queues differ, boot software must write their sizes before the first group is sent, since the unit
+never lets both threads together hold more entries than these registers say. The core must also keep the two rules
+that the unit relies on but cannot check: a thread flush is raised only once the thread's last commit has been taken,
+and decode withdraws a flushed thread's older groups from the cycle after the flush (*Rename unit interface*,
+sections "Commit" and "Flush").
 
 Port budgets
 ------------
@@ -228,7 +234,7 @@ Power
 
 The grid uses M1 and M2 rails along the rows and VDD and VSS straps on M5, M6 and M7. The M5 straps cross the register
 files' M4 supply pins. Over standard cells the M6 and M7 straps take at most 20% of the tracks, which is the top level's
-allocation. The grid step reports 8.6% on M6 and 12.4% on M7.
+allocation. The grid step reports 9.3% on M6 and 17.3% on M7.
 
 The block is fed from points on its M7 straps, one wherever a strap of the net crosses a line of a 40 um grid centred
 on the core. They stand for the package redistribution layer, which must land on the same M7 straps. There are 50 for
@@ -237,8 +243,8 @@ each rail, listed in the sign-off configuration's power table (``signoff/power_s
 
 The static drop limit is 3% of 0.7 V, 21 mV, on each rail. It is shared between the levels, because the drop from the
 bumps to the feed points and the block's own drop from the feed points to its cells add. The block's own worst drop
-is 17.2 mV on VDD (2.46%) and 18.0 mV on VSS (2.58%) in run 009, at the outer macros of the checkpoint spine, which
-leaves about 3 mV for the redistribution layer and the package. The worst standard cell sees 12.4 mV.
+is 17.4 mV on VDD (2.49%) and 18.2 mV on VSS (2.60%) in run 010, at the outer macros of the checkpoint spine, which
+leaves about 3 mV for the redistribution layer and the package. The worst standard cell sees 12.4 mV on either rail.
 The IR analysis takes 1.2 mW for each checkpoint register file and 2.0 mW for each history-buffer register file. These
 are estimates.
 
@@ -246,7 +252,7 @@ Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_enable`` high for shift. The chains
-are balanced to within one flop (8,793 flops in chains of 549 or 550). The scan flop drives only its inverted
+are balanced to within one flop (8,855 flops in chains of 553 or 554, run 010). The scan flop drives only its inverted
 output, so a chain of odd length gives its data inverted at ``scan_out``. The lengths stand in the scan
 stitching report (``build/flow/scan_stitch/scan_chains.rpt``), and the test program must take each chain's inversion
 from them. Clock gates pass the clock while ``scan_enable`` is high. In mode ``func`` ``scan_enable`` must be held at 0.
@@ -268,12 +274,11 @@ The 12 checkpoint register files (``fakeregfile_32x46``) and the 2 history-buffe
 The figures that rest on them are estimates: the read and write paths in the timing models at every corner, the
 register files' clock arrival above, and their share of power and IR drop.
 
-Not signed off
---------------
+Sign-off
+--------
 
-Run 009 (commit 849fada, RTL frozen at 296acb5) passed 23 of the sign-off command's checks and failed none, but was
-stopped before its timing audit (sdc, constrained, exceptions, clocks), goals and record reported. The block is
-therefore not signed off until a whole run gives SIGNOFF PASS. These figures rest on estimates:
+Run 010 (commit 423b199, RTL of 854d73b) gave SIGNOFF PASS with 28 checks passed and none failed, and the project's
+own checks passed. Its figures stand in ``runs/signoff.csv``. These figures rest on estimates:
 
 * paths through the register files, whose timing views are typical only and derated by 10%,
 * IR drop and power, which take the specification's macro power in place of the macro views' own,

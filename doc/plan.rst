@@ -219,7 +219,11 @@ by it.
 Because caps may add up to more than a pool, headroom alone could let the two threads together hold more issue, load
 or store entries than the core has. Those three pools are programmable sizes (reset 64, 48 and 32), and the unit keeps
 a registered pool space for each, the pool less both threads' occupancies, worked out the same way as headroom. Both
-outcomes of the grant are computed from registers, and the late grant only selects one.
+outcomes of the grant are computed from registers, and the late grant only selects one. When caps add up to more than
+a pool, one thread taking small groups could keep the pool too full for the other's larger group for good. The
+thread with the first claim, when its head fits its own headroom but not a pool, therefore claims that pool in a
+register, and at the next edge the other thread takes nothing from it. The claim is a register, so the allocate loop
+only gains one more term from a flop.
 
 Caps, floors and pool sizes never go below the largest need of one group (4 registers or queue entries, 1 ROB row or
 checkpoint). A smaller value would hold a thread for good, since the group at its head could never fit even with
@@ -544,7 +548,7 @@ Names
      - ``decode_``, ``config_``, ``scan_``, ``dispatch_``, ``commit_``, ``flush_``, ``release_``, ``fill_in``,
        ``fill_out``
    * - parameter
-     - ``INT_RENAME_REGS`` (default 128, accepted 96 to 160)
+     - ``INT_RENAME_REGS`` (planned 128, set to 112, accepted 96 to 160)
    * - testbench figures of the workload run
      - ``FIGURE uops_per_cycle``, ``FIGURE rename_latency_cycles``, ``FIGURE restore_latency_cycles``
    * - testbench runs
@@ -570,11 +574,13 @@ The figures below are filled in from the runs named, and the estimates above are
        112, 128, 144 and 160. The spread lies within synthesis's own variation, so the setting moves the size little,
        and 112 came nearest 50,000.
    * - RTL freeze commit
-     - 296acb5. Later RTL changes need a reason from a report, a review or a failing test. The one change since adds
-       the queue pool sizes and the minimum caps and floors (second review, cases S1 and S6 in *Design review*), and
-       lets a group through when a cap below occupancy is of a resource it does not need. It keeps the outline.
+     - 296acb5. Later RTL changes need a reason from a report, a review or a failing test. The one change since
+       (commit 854d73b) adds the queue pool sizes, the pool claim and the minimum caps and floors (second review,
+       cases S1, S6 and S7 in *Design review*), and lets a group through when a cap below occupancy is of a resource
+       it does not need. It keeps the outline.
    * - cell count at RTL freeze
-     - 52,508 cells (flow synthesis of the frozen RTL, run 009)
+     - 52,508 cells (flow synthesis of the frozen RTL, run 009); 52,315 cells and 47.99% at the floorplan after the
+       change at 854d73b (run 010)
    * - outline at RTL freeze
      - core 199.26 x 99.63 um, die 203.58 x 103.95 um (core 2.16 um inside the die on every side); 47.98% with
        7,831.2 um2 of cells (8,797 flops at scan flop area) and 1,693.9 um2 of macros (run 009)

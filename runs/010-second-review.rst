@@ -75,6 +75,10 @@ placement moving with the new netlist rather than a new critical path. It is sti
 design review's macro risk asks of paths through the register files only where those paths bind, and no path
 through a register file is among the worst.
 
+Two figures were read with one-off timing queries on the sign-off run's SS parasitics and constraints, not kept
+as checks: paths through the register files keep +88.3 ps (reads) and +68.6 ps (writes), and the 2,745 port
+registers reach their clock from 15.6 ps before to 27.3 ps after the flops' mean arrival, inside the plan's 30 ps.
+
 Open
 ----
 

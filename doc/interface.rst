@@ -420,8 +420,9 @@ fits, so neither thread can starve the other through a pool.
 
 A cap or floor is never below the largest need of one group: 4 for integer and FP registers and for issue, load and
 store queue entries, and 1 for ROB rows and checkpoints. A configuration write stores the low 8 bits of its data, or the
-minimum when they are smaller, and pool sizes likewise never go below 4. The cap controller never moves a cap below its floor. A thread whose cap
-stands at the minimum can therefore always rename its next group once its own returns come in.
+minimum when they are smaller, and pool sizes likewise never go below 4. The cap controller never moves a cap below
+its floor. A thread whose cap stands at the minimum can therefore always rename its next group once the entries it
+needs have been returned.
 
 Releases are sampled at every edge and applied one edge later: a release sampled at edge ``n`` lowers the occupancy at
 edge ``n + 1``. ``release_checkpoint_valid[t]`` frees checkpoint ``release_checkpoint[5t+4:5t]`` when it is valid and

@@ -1961,6 +1961,64 @@ module rename_unit_tb;
   endtask
 
   // QUEUE POOLS
+  // A group of four uops of thread t that needs `count` entries of queue resource res.
+  function automatic decode_group_t pool_group(int t, int res, int count);
+    decode_group_t g;
+    g = plain_group(t);
+    if (res == RES_ISSUE)
+      g.uop_valid = 4'((1 << count) - 1);
+    if (res == RES_LOAD)
+      g.load = 4'((1 << count) - 1);
+    if (res == RES_STORE)
+      g.store = 4'((1 << count) - 1);
+    return g;
+  endfunction
+
+  // Thread 1 fills the pool of resource res to six entries below its size. Two empty groups then stall in
+  // the output queue while thread 0's group of four and a second group of four wait behind them, so that
+  // when dispatch resumes thread 0's group is renamed at one edge, leaving two entries, and the second group
+  // is tried at the next. The second group must wait for releases.
+  task automatic pool_after_thread0(int res, int second_thread);
+    int size;
+    int held;
+    int count;
+    int first_gid;
+    int second_gid;
+    decode_group_t g;
+    size = pool_of(res);
+    release_off[0] = 1;
+    release_off[1] = 1;
+    held = 0;
+    while (held < size - 6) begin
+      count = size - 6 - held < 4 ? size - 6 - held : 4;
+      directed[1].push_back(pool_group(1, res, count));
+      held += count;
+    end
+    offer_all_directed(size / 4 + 6);
+    settle();
+
+    dispatch_percent = 0;
+    g = plain_group(1);
+    g.uop_valid = 4'b0000;
+    directed[1].push_back(g);
+    directed[1].push_back(g);
+    offer_all_directed(6);
+    offer_directed(0, pool_group(0, res, 4), first_gid);
+    offer_directed(second_thread, pool_group(second_thread, res, 4), second_gid);
+    wait_cycles(2);
+    dispatch_percent = 100;
+    wait_cycles(12);
+    expect_dispatched(first_gid, 1, "thread 0's group that takes the pool to two below its size");
+    expect_dispatched(second_gid, 0, "group of four at the edge after thread 0's group, two entries left");
+    if (outstanding[0][res - RES_ISSUE] + outstanding[1][res - RES_ISSUE] != size - 2)
+      report_error($sformatf("both threads hold %0d entries of resource %0d, expected %0d",
+                             outstanding[0][res - RES_ISSUE] + outstanding[1][res - RES_ISSUE], res, size - 2));
+    release_off[0] = 0;
+    release_off[1] = 0;
+    drain();
+    expect_dispatched(second_gid, 1, "group of four after the pool's releases");
+  endtask
+
   task automatic run_pool();
     int gid;
     decode_group_t g;
@@ -2161,6 +2219,14 @@ module rename_unit_tb;
     directed[0].delete();
     decode_on[0] = 0;
     release_limit[0] = 4;
+    reset_configuration(1);
+    drain();
+
+    // pool space at the edge after a group of thread 0, with caps above every pool
+    set_caps(255);
+    for (int r = RES_ISSUE; r <= RES_STORE; r++)
+      for (int second = 1; second >= 0; second--)
+        pool_after_thread0(r, second);
     reset_configuration(1);
     foreach (pool_limit[k])
       pool_limit[k] = 0;

@@ -75,6 +75,16 @@ placement moving with the new netlist rather than a new critical path. It is sti
 design review's macro risk asks of paths through the register files only where those paths bind, and no path
 through a register file is among the worst.
 
+A mutant of another draw (``--seed 2``) in the new pool space survived that testbench, so the caps run was given
+rounds that fill each queue pool on consecutive groups (commit e312b8b). ``make signoff THREADS=8`` was then run
+again on the same layout, with nothing to rebuild, and gave the same verdict in 63 minutes::
+
+    PASS  bench        15 of 15 items passed, 1005 s
+    PASS  mutants      2 of 2 items passed, 1587 s
+    SIGNOFF PASS rename_unit: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` came out unchanged, and ``make checks`` passed again.
+
 Two figures were read with one-off timing queries on the sign-off run's SS parasitics and constraints, not kept
 as checks: paths through the register files keep +88.3 ps (reads) and +68.6 ps (writes), and the 2,745 port
 registers reach their clock from 15.6 ps before to 27.3 ps after the flops' mean arrival, inside the plan's 30 ps.

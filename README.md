@@ -20,7 +20,9 @@ adds the second review's allocation changes to the RTL frozen at 296acb5), and i
 (`make signoff`, which runs `signoff run signoff/rename_unit.toml --record` and then `make checks`), unless another
 run is named. **The sign-off command gave SIGNOFF PASS** with 28 checks passed and none failed (frozen, antenna,
 rebuilt, levels, faults and record not applicable), `runs/signoff.csv` holds its figures, and every project check of
-`make checks` passed. `signoff/pending` is empty.
+`make checks` passed. `signoff/pending` is empty. The whole sign-off run was repeated on the same layout at commit
+e312b8b, whose testbench fills each queue pool on consecutive groups, and gave SIGNOFF PASS again with the same
+figures.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -42,7 +44,7 @@ rebuilt, levels, faults and record not applicable), `runs/signoff.csv` holds its
 | rename latency | at most 4 cycles | 2 | testbench workload, sign-off, run 010 |
 | restore latency | at most 4 cycles | 3 | testbench workload, sign-off, run 010 |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off, run 010 |
-| function | testbench, mutants, coverage | 12 runs pass; mutants pass with no survivor in the default draw; coverage passes | sign-off, run 010 |
+| function | testbench, mutants, coverage | 12 runs pass; mutants pass with no survivor in the default draw; coverage passes | sign-off, run 010 at e312b8b |
 
 Figures marked as estimates rest on the register files' typical-only timing views or on the specification's macro
 power figures.
@@ -60,13 +62,13 @@ power figures.
 - The register files are clocked 62 to 95 ps after the flops' mean arrival at SS (hand-off clock report of run 010),
   which read paths from the macros lose.
 - Global routing of run 010 left 21 tracks of overflow beside free tracks; detailed routing ended with no violation.
-- Another mutant draw (`--seed 2`, on the RTL of 854d73b) catches 27 of 30 and 17 of 20 in control logic. Of its
-  six survivors, three change nothing that the ports can show under the specification (the parity check of
-  history-buffer slot 1, which error injection never reaches, the walk order, which is free, and the pre-pick write of
-  a free ROB row), one is a retirement-map reload that a later restore always overwrites, and one leaks an FP tag,
-  which the testbench cannot flag because the specification sets no bound on how long a group may wait for tags. The
-  sixth overstates the pool space for one cycle after a group of thread 0 is renamed, and the testbench's pool rounds
-  do not yet reach a full pool on the next edge.
+- Another mutant draw (`--seed 2`, on the RTL of 854d73b and the testbench of e312b8b) catches 27 of 30 and 18 of
+  20 in control logic. Of its five survivors, three change nothing that the ports can show under the specification
+  (the parity check of history-buffer slot 1, which error injection never reaches, the walk order, which is free, and
+  the pre-pick write of a free ROB row), one is a retirement-map reload that a later restore always overwrites, and
+  one leaks an FP tag, which the testbench cannot flag because the specification sets no bound on how long a group
+  may wait for tags. A sixth, in the new pool space, survived until the caps run filled each pool on consecutive
+  groups (e312b8b).
 - Branch coverage misses three arms: saturation of the allocation difference at 255 and of the commit counts at
   65,535.
 

@@ -95,3 +95,8 @@ max = 4
 [[goal]]
 figure = "bench_restore_latency_cycles"  # flush at the pins to restored map
 max = 4
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 48% starting utilization, twice as wide as tall
+min = 21120
+max = 21200

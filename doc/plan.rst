@@ -380,16 +380,22 @@ Floorplan and power
 Outline
 ~~~~~~~
 
-The outline is twice as wide (east to west) as it is tall. The first estimate is about 50,000 cells in about
-7,000 um2, with each flop counted at the area of its scan flop (SDFHx1, 0.3645 um2, against DFFHQNx1 at 0.2916 um2).
-The macros add 1,693.9 um2 from their LEF sizes (12 x 102.14 + 2 x 234.08). Utilization counts cells and macros over
-the core area.
+The die is twice as wide (east to west) as it is tall, since the die is what the abstract gives chip integration.
+The core stands 2.16 um inside the die on every side, a whole number of rows and M4 tracks, so the core is slightly
+wider than twice its height. Utilization counts cells and macros over the core area, with every flop at the area of
+its scan flop (SDFHx1, 0.3645 um2, against DFFHQNx1 at 0.2916 um2). The macros add 1,693.9 um2 from their LEF sizes
+(12 x 102.14 + 2 x 234.08).
 
-* At 48%, the core needs (7,000 + 1,693.9) / 0.48 = 18,112 um2.
-* With a width of twice the height, the height is the square root of 18,112 / 2, 95.2 um. The core is about
-  190 x 95 um (18,050 um2, 48.2%).
-* Counting flops at the plain flop's area would understate the design by 0.0729 um2 per flop. For 7,000 flops that is
-  510 um2, which would move 48.2% to 51.0% after the scan swap.
+* The first estimate was about 50,000 cells in about 7,000 um2, so at 48% the core needs (7,000 + 1,693.9) / 0.48 =
+  18,112 um2, about 190 x 95 um.
+* With a margin m of 2.16 um and a die of width 2 (H + 2m) for a core height H, the core is 2H + 2m wide, and its area
+  H (2H + 2m) must equal the cells' and macros' area over 0.48. H is rounded to whole rows of 0.27 um, and the core
+  width 2H + 2m then lies on the 0.054 um site grid.
+* The frozen netlist (commit 854d73b, floorplan of run 011) holds 7,832.6 um2 of cells (8,855 flops at scan area) and 1,693.9 um2 of macros,
+  which over 0.48 is 19,847 um2. This gives H = 98.54 um, so 365 rows: a core of 201.42 x 98.55 um and a die of
+  205.74 x 102.87 um (21,164.5 um2), at 47.99% utilization.
+* Counting flops at the plain flop's area would understate the design by 0.0729 um2 per flop, 646 um2 for 8,855 flops,
+  which would move 48% to 51% after the scan swap.
 
 The outline is set from the synthesized netlist on the same rule and is fixed at RTL freeze.
 
@@ -410,7 +416,7 @@ Placement
 * The two history-buffer macros stand one above the other east of the map, both in R0 facing west toward allocation,
   with a macro channel between them. Side by side, one would face the other's back.
 * Stage 1 of the fill pipe takes a band along the north edge and stage 2 a band along the south edge. A stage holds
-  600 scan flops (218.7 um2). A band of 10 rows (2.7 um) over the 198.7 um core width is then 41% filled by flops,
+  600 scan flops (218.7 um2). A band of 10 rows (2.7 um) over the 201.4 um core width is then 40% filled by flops,
   which leaves room for the clock gates and buffers. Each band is a fence that holds its stage alone.
 * Bit ``i`` of the fill bus enters and leaves at the same x, at an average pitch of 0.32 um. The bus routes on M5 and
   M7 across the block and over the macros, whose obstructions stop at M4.
@@ -582,5 +588,6 @@ The figures below are filled in from the runs named, and the estimates above are
      - 52,508 cells (flow synthesis of the frozen RTL, run 009); 52,315 cells and 47.99% at the floorplan after the
        change at 854d73b (run 010)
    * - outline at RTL freeze
-     - core 199.26 x 99.63 um, die 203.58 x 103.95 um (core 2.16 um inside the die on every side); 47.98% with
-       7,831.2 um2 of cells (8,797 flops at scan flop area) and 1,693.9 um2 of macros (run 009)
+     - die 205.74 x 102.87 um, exactly twice as wide as tall, core 201.42 x 98.55 um (2.16 um inside the die on every
+       side); 47.99% with 7,832.6 um2 of cells (8,855 flops at scan flop area) and 1,693.9 um2 of macros (run 011). Runs
+       009 and 010 had a core of twice its height in a die of 203.58 x 103.95 um.

@@ -26,10 +26,17 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# The die is exactly twice as wide as tall, with the same margin on every side, so the core is a
+# little wider than twice its height. Its height H solves H * ((H + 2m) / a - 2m) = area for the
+# margin m and the die's aspect a, and is then rounded to whole rows.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area * $aspect_ratio) / $row_height)}]
+set linear [expr {2 * $core_margin / $aspect_ratio - 2 * $core_margin}]
+set height [expr {(sqrt($linear * $linear + 4 * $core_area / $aspect_ratio) - $linear) * $aspect_ratio / 2}]
+set rows [expr {round($height / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {$core_height / $aspect_ratio}]
+set core_width [expr {($core_height + 2 * $core_margin) / $aspect_ratio - 2 * $core_margin}]
+set sites [expr {$core_width / $site_width}]
+if {abs($sites - round($sites)) > 1e-6} { error "FLOORPLAN core width $core_width um is off the site grid" }
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
@@ -39,8 +46,8 @@ set die_uy [expr {$core_uy + $core_margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_ux $die_uy] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $stack_dir/make_tracks.tcl
-puts [format "FLOORPLAN core %.3f x %.3f um, cells %.1f um2 (%d flops at scan area), macros %.1f um2, utilization %.2f%%" \
-    $core_width $core_height $cell_area $flop_count $macro_area \
+puts [format "FLOORPLAN die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2 (%d flops at scan area), macros %.1f um2, utilization %.2f%%" \
+    $die_ux $die_uy $core_width $core_height $cell_area $flop_count $macro_area \
     [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 # MACROS

@@ -71,8 +71,9 @@ set slvt_share_limit 0.32              ;# of the standard cells
 # FLOORPLAN
 set site asap7sc7p5t
 set row_height 0.270
+set site_width 0.054
 set utilization 0.48
-set aspect_ratio 0.5                   ;# core height over width
+set aspect_ratio 0.5                   ;# die height over width
 set core_margin 2.16                   ;# die to core, a multiple of the row and M4 track grids
 set macro_grid_y 2.16                  ;# macro origins on rows and on the M4 tracks of their pins
 set macro_grid_x 0.216                 ;# sites and M5 tracks

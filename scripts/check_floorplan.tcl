@@ -40,8 +40,18 @@ set used [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]
 puts [format "utilization %.2f%% (%s), core %.2f x %.2f um" $used $stage $core_width $core_height]
 if {$stage eq "floorplan"} {
     if {abs($used - 100 * $utilization) > 0.5} { fault [format "utilization %.2f%%, not %.0f%%" $used [expr {100 * $utilization}]] }
-    if {abs($core_height / $core_width - $aspect_ratio) > $row_height / $core_width} {
-        fault [format "core %.2f x %.2f um is not twice as wide as tall" $core_width $core_height]
+    set die_width [expr {$die_ux - $die_lx}]
+    set die_height [expr {$die_uy - $die_ly}]
+    puts [format "die %.3f x %.3f um, aspect %.4f" $die_width $die_height [expr {$die_height / $die_width}]]
+    if {abs($die_height - $aspect_ratio * $die_width) > 1.0 / $dbu} {
+        fault [format "die %.3f x %.3f um is not exactly twice as wide as tall" $die_width $die_height]
+    }
+    set margins [list [expr {$core_lx - $die_lx}] [expr {$core_ly - $die_ly}] [expr {$die_ux - $core_ux}] [expr {$die_uy - $core_uy}]]
+    foreach margin $margins {
+        if {abs($margin - $core_margin) > 1.0 / $dbu} {
+            fault [format "core margins %s um, not %.2f um on every side" [join [lmap value $margins {format %.3f $value}] /] $core_margin]
+            break
+        }
     }
 }
 

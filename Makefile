@@ -20,7 +20,7 @@ include flow/settings.mk
 export TOP INT_RENAME_REGS THREADS PLATFORM_DIR FLOW_VTS MACROS DONT_USE SYNTH_EFFORT
 export STACK_DIR := $(BUILD)/stack
 
-.PHONY: all stack check-stack check-stack-kit synth floorplan pdn power-sources place cts route final macro-views signoff ci-flow ci-floorplan equivalence ci-function ci-early check-floorplan test-checks picture clean-flow FORCE
+.PHONY: macro-paths all stack check-stack check-stack-kit synth floorplan pdn power-sources place cts route final macro-views signoff ci-flow ci-floorplan equivalence ci-function ci-early check-floorplan test-checks picture clean-flow FORCE
 all: place picture
 
 # CONTENT STAMPS
@@ -212,6 +212,18 @@ picture: $(BUILD)/picture/$(TOP).png
 signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS) signoff/power_sources.toml
 	signoff run signoff/$(TOP).toml -j $(THREADS) --record; status=$$?; \
 	$(MAKE) -k checks || status=1; exit $$status
+
+# REGISTER-FILE PATHS
+# Clock arrival at each register file against the flops' mean, and its worst read and write paths,
+# at SS on the netlist, parasitics and written constraints of a sign-off run.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+macro-paths:
+	INPUT_FILES="$(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/timing/func/SS/effective.sdc"; \
+	    for file in $$INPUT_FILES; do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
+	CORNER=SS NETLIST=$(SIGNOFF_OUT)/layout/final.v SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	    SDC=$(SIGNOFF_OUT)/timing/func/SS/effective.sdc REPORT=$(BUILD)/macro_paths_SS.rpt \
+	    $(PNR_RUN) flow/report_macro_paths.tcl > $(BUILD)/macro_paths.log 2>&1 || { tail -20 $(BUILD)/macro_paths.log; exit 1; }
+	@cat $(BUILD)/macro_paths_SS.rpt
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -362,6 +362,14 @@ Clocks, reset, modes and scan
   reach the block together, and there is no crossing inside it.
 * One balanced tree serves all registers. Registers on port paths must reach their clock within 30 ps of the mean
   arrival, which keeps the fill bands and the decode and dispatch registers on the same tree.
+* The register files are clocked at the flops' mean arrival too, so that their read paths lose nothing to the tree.
+  The tree builder would give them a tree of their own that reaches them well before the flops. Their clock pins
+  are taken off the clock net before the tree is built, and each macro then gets a buffer beside its pin edge,
+  because its two clock pins load 50 fF. A buffer on a leaf's input net still reached the macro 62 to 95 ps after the
+  flops at SS (run 010), since it drives more load over a longer wire than a leaf buffer. The buffer's input
+  therefore moves up the tree while the macro is more than half a stage late, and a buffer still more than 10 ps late
+  takes the larger clock buffer that brings it nearest. In run 011 this put the 14 macros at -10.8 to +13.8 ps
+  from the flops' mean at SS, on sign-off's parasitics.
 * Clock gates are the kit's ICG behind a wrapper, with its test enable on ``scan_enable``. Map and retirement map
   entries, fill stages, queues and configuration registers are gated. The data and check bits of a fill stage load
   only on a valid beat, which gates 1,152 flops. Control bits load every cycle.

@@ -29,6 +29,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # A register file's two clock pins load 50 fF, as much as a whole leaf of flops, so each macro
 # gets a leaf of its own: a buffer beside its pin edge, of the master of the nearest leaf buffer
 # and driven from that buffer's input net, so the macro sees the flops' arrival.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
 proc behind_gate {inst} {
     while {1} {
         set net [[$inst findITerm A] getNet]
@@ -73,6 +79,7 @@ foreach inst [dict keys $macro_pins] {
     insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $loads \
         -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
         -buffer_name macro_clock -net_name macro_clock
+    dict set macro_buffers $inst [driver_of [[lindex [dict get $macro_pins $inst] 0] getNet]]
 }
 
 # POST-TREE CONSTRAINTS
@@ -80,6 +87,87 @@ foreach inst [dict keys $macro_pins] {
 set ::clock_tree_built 1
 dict for {mode file} $mode_constraints { read_sdc -mode $mode $file }
 estimate_parasitics -placement
+
+# MACRO ARRIVAL
+# A macro's buffer on a leaf's input net still reaches the macro a stage or more after the flops,
+# since it drives 50 fF over a longer wire than a leaf does. Each round moves every late buffer's
+# input one level up the tree, until its pins are within half a stage of the flops' mean arrival
+# at the slow corner. The buffer stays beside the macro and only its input net changes.
+proc flop_mean_arrival {} {
+    set times [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+        get_property $pin arrival_max_rise
+    }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc input_arrival {inst} {
+    get_property [get_pins [$inst getName]/A] arrival_max_rise
+}
+set report [open $::env(RESULTS)/macro_clock.rpt w]
+for {set round 0} {$round < 4} {incr round} {
+    set mean [flop_mean_arrival]
+    set moved 0
+    dict for {inst buffer} $macro_buffers {
+        set pin [get_pins [$inst getName]/rclk]
+        set late [expr {[get_property $pin arrival_max_rise] - $mean}]
+        set parent [driver_of [[$buffer findITerm A] getNet]]
+        set action stays
+        if {$parent ne "" && [[$parent getMaster] getName] in [concat $clock_buffers $clock_root_buffer]} {
+            set stage [expr {[input_arrival $buffer] - [input_arrival $parent]}]
+            if {$late > $stage / 2} {
+                set net [[$parent findITerm A] getNet]
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm A] connect $net
+                set action "moves to [$net getName]"
+                incr moved
+            }
+        }
+        puts $report [format "round %d %-48s %6.1f ps after the flops' mean %6.1f, %s" $round [$inst getName] $late $mean $action]
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+}
+
+# A buffer that stays more than 10 ps late tries each larger clock buffer in turn, and keeps the
+# one that brings its pins nearest the mean.
+proc macro_late {inst mean} {
+    expr {[get_property [get_pins [$inst getName]/rclk] arrival_max_rise] - $mean}
+}
+set mean [flop_mean_arrival]
+set choices {}
+dict for {inst buffer} $macro_buffers {
+    set late [macro_late $inst $mean]
+    if {$late > 10} { dict set choices $inst [list [[$buffer getMaster] getName] $late] }
+}
+set sizes [concat $clock_buffers $clock_root_buffer]
+foreach master $sizes {
+    set tried {}
+    dict for {inst choice} $choices {
+        set buffer [dict get $macro_buffers $inst]
+        if {[lsearch $sizes $master] > [lsearch $sizes [lindex $choice 0]]} {
+            replace_cell [get_cells [$buffer getName]] $master
+            lappend tried $inst
+        }
+    }
+    if {![llength $tried]} continue
+    estimate_parasitics -placement
+    set mean [flop_mean_arrival]
+    foreach inst $tried {
+        set late [macro_late $inst $mean]
+        puts $report [format "size %-48s %-20s %6.1f ps" [$inst getName] $master $late]
+        if {abs($late) < abs([lindex [dict get $choices $inst] 1])} { dict set choices $inst [list $master $late] }
+    }
+}
+dict for {inst choice} $choices {
+    replace_cell [get_cells [[dict get $macro_buffers $inst] getName]] [lindex $choice 0]
+}
+estimate_parasitics -placement
+set mean [flop_mean_arrival]
+dict for {inst buffer} $macro_buffers {
+    puts $report [format "final %-48s %6.1f ps after the flops' mean %6.1f, %s on %s" [$inst getName] \
+        [expr {[get_property [get_pins [$inst getName]/rclk] arrival_max_rise] - $mean}] $mean \
+        [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName]]
+}
+close $report
 report_stage cts_tree $::env(RESULTS)/cts_tree.rpt
 
 # TIMING REPAIR

@@ -1,0 +1,46 @@
+source flow/settings.tcl
+read_lefs
+foreach file [corner_liberty_files $::env(CORNER)] { read_liberty $file }
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_spef $::env(SPEF)
+# Sign-off's written constraints are in ns and pF, the kit's libraries in ps and fF.
+set_cmd_units -time ns -capacitance pF
+read_sdc $::env(SDC)
+set_cmd_units -time ps -capacitance fF
+
+# CLOCK ARRIVAL
+# Late arrival at the register clock pins, the flops' mean against each register file's pins.
+set flop_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+set times [lmap pin $flop_pins { get_property $pin arrival_max_rise }]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set report [open $::env(REPORT) w]
+puts $report [format "corner %s, flops %d, mean clock arrival %.1f ps (min %.1f, max %.1f)" $::env(CORNER) \
+    [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+puts $report [format "%-52s %8s %8s %9s %9s %9s %9s" macro rclk wclk read_setup read_hold write_setup write_hold]
+
+# REGISTER-FILE PATHS
+# Reads start at a macro; writes end at its data, address and enable pins.
+proc worst {paths} {
+    set slacks [lmap path $paths { get_property $path slack }]
+    if {![llength $slacks]} { return nan }
+    tcl::mathfunc::min {*}$slacks
+}
+set worst_read inf
+set worst_write inf
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] {
+    set name [get_full_name $macro]
+    set inputs [get_pins -of_objects $macro -filter "direction == input && name != rclk && name != wclk"]
+    set read_setup [worst [find_timing_paths -from $macro -path_delay max -group_path_count 1]]
+    set read_hold [worst [find_timing_paths -from $macro -path_delay min -group_path_count 1]]
+    set write_setup [worst [find_timing_paths -to $inputs -path_delay max -group_path_count 1]]
+    set write_hold [worst [find_timing_paths -to $inputs -path_delay min -group_path_count 1]]
+    set worst_read [expr {min($worst_read, $read_setup)}]
+    set worst_write [expr {min($worst_write, $write_setup)}]
+    puts $report [format "%-52s %+8.1f %+8.1f %9.1f %9.1f %9.1f %9.1f" $name \
+        [expr {[get_property [get_pins $name/rclk] arrival_max_rise] - $mean}] \
+        [expr {[get_property [get_pins $name/wclk] arrival_max_rise] - $mean}] \
+        $read_setup $read_hold $write_setup $write_hold]
+}
+puts $report [format "worst setup slack: reads %.1f ps, writes %.1f ps" $worst_read $worst_write]
+close $report

@@ -19,6 +19,8 @@ SCAN_DB ?= $(CHECKS_FLOW)/global_place/global_place.odb
 SCAN_REPORT ?= $(CHECKS_FLOW)/scan_stitch/scan_chains.rpt
 XPROP_NETLIST ?= $(CHECKS_FLOW)/synth/rename_unit.v
 BENCH_LOG ?= $(CHECKS)/bench/workload.log
+FLOORPLAN_DB ?= $(CHECKS_FLOW)/scan_swap/scan_swap.odb
+FLOORPLAN_STAGE ?= floorplan
 # Left empty, the scan netlist is written from SCAN_DB.
 SCAN_NETLIST ?=
 
@@ -49,7 +51,7 @@ define require
 endef
 
 .PHONY: checks check-utilization check-vt-mix check-macros check-gds check-bench check-scan-shift \
-        check-xprop check-xprop-netlist checks-cases
+        check-xprop check-xprop-netlist check-floorplan-targets plant-layout-fault checks-cases
 
 checks: check-utilization check-vt-mix check-macros check-gds check-bench check-scan-shift check-xprop check-xprop-netlist
 
@@ -66,6 +68,11 @@ check-vt-mix:
 check-macros:
 	$(call require,$(MACRO_DEF))
 	python3 scripts/check_macros.py --def $(MACRO_DEF) --lef $(CHECK_LEFS) --expect $(MACRO_COUNTS)
+
+# One database against the floorplan and scan targets, with nothing remade ahead of it.
+check-floorplan-targets:
+	$(call require,$(FLOORPLAN_DB))
+	THREADS=$(CHECKS_THREADS) INPUT_DB=$(FLOORPLAN_DB) CHECK_STAGE=$(FLOORPLAN_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The report is the hand-over's record of the removed layers and the strap share.
 check-gds:
@@ -115,6 +122,16 @@ check-xprop-netlist:
 	    || { grep -v '^\s*$$' $(CHECKS)/xprop/netlist.log | tail -20; exit 1; }
 	@grep '^groups dispatched' $(CHECKS)/xprop/netlist.log
 	@grep '^XPROP PASS' $(CHECKS)/xprop/netlist.log
+
+# LAYOUT FAULTS
+# Writes the database FAULT_DB over again with the fault FAULT of tests/cases/layout_fault.tcl in it.
+# This damages the file, so it is meant only for a copy of the build, such as the sign-off's fault runs.
+plant-layout-fault:
+	@test -n "$(FAULT)" -a -n "$(FAULT_DB)" || { echo "FAIL give FAULT and FAULT_DB"; exit 1; }
+	$(call require,$(FAULT_DB))
+	THREADS=$(CHECKS_THREADS) INPUT_DB=$(FAULT_DB) OUTPUT_DB=$(FAULT_DB).fault FAULT=$(FAULT) \
+	    $(PNR_RUN) tests/cases/layout_fault.tcl > $(FAULT_DB).fault.log 2>&1 || { tail -20 $(FAULT_DB).fault.log; exit 1; }
+	mv $(FAULT_DB).fault $(FAULT_DB)
 
 # BAD INPUTS
 # Each check must fail on its input in tests/cases, and for the reason given: $(1) case,

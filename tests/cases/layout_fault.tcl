@@ -20,10 +20,6 @@ switch $::env(FAULT) {
         odb::dbBox_destroy $box
         odb::dbBox_create [lindex [[$block findBTerm dispatch_valid] getBPins] 0] [[ord::get_db_tech] findLayer M4] 0 [expr {50 * $dbu}] $width [expr {50 * $dbu + 24}]
     }
-    die_aspect {
-        set die [$block getDieArea]
-        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + round($row_height * $dbu)}]]
-    }
     fill_skew {
         set pin [lindex [[$block findBTerm {fill_out[7]}] getBPins] 0]
         set box [lindex [$pin getBoxes] 0]

@@ -429,6 +429,13 @@ edge ``n + 1``. ``release_checkpoint_valid[t]`` frees checkpoint ``release_check
 owned by thread ``t`` at that edge, and is ignored otherwise. The core sends no release for a checkpoint that a flush
 named or squashed, nor for issue, load or store entries of a group that was dropped.
 
+Both threads are drained when every renamed row has been committed or walked, no group is held in an input or
+output queue, and the core has released every issue, load and store entry and resolved or flushed every branch. Once
+the last of these returns has been applied, every occupancy register reads 0, its reset value, so each pool's space
+equals its pool size. The free lists then hold every ROB row, every checkpoint and every tag that no map entry holds,
+which is ``INT_RENAME_REGS`` integer tags and 64 FP tags as after reset, less the tags that history-buffer parity
+errors have lost (see Parity errors). A thread whose caps allow it can take all of them again.
+
 Commit
 ------
 

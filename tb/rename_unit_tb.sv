@@ -8,6 +8,7 @@ module rename_unit_tb;
   localparam int MAX_STATES = 256;
   localparam int STALL_LIMIT = 400;
   localparam int MAX_CYCLES = 20000;
+  localparam int LONG_RUN_CYCLES = 40000;    // the run with an epoch of 65,535 cycles
 
   // CLOCK
   real  period_ns;
@@ -206,7 +207,7 @@ module rename_unit_tb;
   taken_t taken [2][$];
   int    outstanding [2][3];
   longint config_requests [$];
-  int    zero_checks [$];
+  int    expected_reads [$];      // value that each response must carry, -1 when the model alone checks it
   int    forced_flush_kind;
   int    forced_flush_thread;
   int    forced_flush_gid;          // branch flush of this group, or of the oldest unresolved branch when -1
@@ -231,6 +232,8 @@ module rename_unit_tb;
   int    bank_target;
   int    latest_tag [2][64];
   int    drain_zero_checks;
+  int    value_checks;
+  int    cycle_limit;
   int    row_owner [64];            // thread of the last group seen with each ROB row
 
   // DECODE OFFERS
@@ -528,7 +531,7 @@ module rename_unit_tb;
         outstanding[t][k] = 0;
     end
     config_requests.delete();
-    zero_checks.delete();
+    expected_reads.delete();
     stale_release[0].delete();
     stale_release[1].delete();
     probe_pending = 0;
@@ -789,7 +792,7 @@ module rename_unit_tb;
         config_req_valid = 1'b1;
         config_req_data = {1'b0, 7'd0, 8'h2A, 48'd0};
         config_requests.push_back(config_req_data);
-        zero_checks.push_back(0);
+        expected_reads.push_back(-1);
       end
     end
     scan_enable = 1'b0;
@@ -841,13 +844,15 @@ module rename_unit_tb;
       last_progress = cycle;
     end
     if (config_resp_valid === 1'b1 && config_resp_ready) begin
-      if (zero_checks.size() > 0) begin
-        if (zero_checks[0] && config_resp_data[47:0] !== 48'd0)
-          report_error($sformatf("drain: register %02h reads %0d after the drain, expected zero",
-                                 config_resp_data[55:48], config_resp_data[47:0]));
-        else if (zero_checks[0])
+      if (expected_reads.size() > 0) begin
+        if (expected_reads[0] >= 0 && config_resp_data[47:0] !== 48'(expected_reads[0]))
+          report_error($sformatf("register %02h reads %0d, expected %0d", config_resp_data[55:48],
+                                 config_resp_data[47:0], expected_reads[0]));
+        else if (expected_reads[0] == 0)
           drain_zero_checks++;
-        void'(zero_checks.pop_front());
+        else if (expected_reads[0] > 0)
+          value_checks++;
+        void'(expected_reads.pop_front());
       end
     end
   endfunction
@@ -961,6 +966,8 @@ module rename_unit_tb;
     back_to_back_misses = 0;
     back_to_back_check = 0;
     drain_zero_checks = 0;
+    value_checks = 0;
+    cycle_limit = MAX_CYCLES;
     bank_target = 0;
     for (int t = 0; t < 2; t++)
       for (int e = 0; e < 64; e++)
@@ -1000,7 +1007,7 @@ module rename_unit_tb;
         trace_cycle();
       note_transfers();
       step_states();
-      if (cycle > MAX_CYCLES) begin
+      if (cycle > cycle_limit) begin
         report_error("watchdog: the run did not end");
         finish_run();
       end
@@ -1033,18 +1040,23 @@ module rename_unit_tb;
 
   task automatic config_write(int address, longint data);
     config_requests.push_back({1'b1, 7'd0, 8'(address), 48'(data)});
-    zero_checks.push_back(0);
+    expected_reads.push_back(-1);
   endtask
 
   task automatic config_read(int address, bit expect_zero = 0);
     config_requests.push_back({1'b0, 7'd0, 8'(address), 48'd0});
-    zero_checks.push_back(expect_zero);
+    expected_reads.push_back(expect_zero ? 0 : -1);
+  endtask
+
+  task automatic config_expect(int address, int value);
+    config_requests.push_back({1'b0, 7'd0, 8'(address), 48'd0});
+    expected_reads.push_back(value);
   endtask
 
   task automatic wait_config();
     int limit;
     limit = 0;
-    while ((config_requests.size() > 0 || zero_checks.size() > 0) && limit < 2000) begin
+    while ((config_requests.size() > 0 || expected_reads.size() > 0) && limit < 2000) begin
       wait_cycles(1);
       limit++;
     end
@@ -1115,6 +1127,17 @@ module rename_unit_tb;
     thread_flush_per_mille = 0;
     resp_ready_percent = 80;
     fill_on = 1;
+  endtask
+
+  // Directed rounds: decode offers only the groups that a round pushes, and every entry is released at once.
+  task automatic directed_defaults(int commit_after, int resolve_after);
+    traffic_defaults();
+    decode_on[0] = 0;
+    decode_on[1] = 0;
+    dispatch_percent = 100;
+    release_percent = 100;
+    commit_delay = commit_after;
+    resolve_delay = resolve_after;
   endtask
 
   task automatic force_flush(int kind, int thread, int gid = -1);
@@ -1800,6 +1823,8 @@ module rename_unit_tb;
 
   task automatic run_back_to_back();
     set_caps(255);
+    config_write('h29, 65535);
+    wait_config();
     decode_on[1] = 0;
     full_groups = 1;
     dst_percent = 75;
@@ -1813,6 +1838,17 @@ module rename_unit_tb;
     window_end = cycle + 810;
     wait_cycles(820);
     back_to_back_check = 0;
+
+    // Thread 0 goes on committing a group of four every cycle until its count in the epoch of 65,535 cycles
+    // stops at 65,535. A short length then ends the epoch at once.
+    cycle_limit = LONG_RUN_CYCLES;
+    for (int limit = 0; limit < 17000 && states[0].run_low[0] < 65535; limit++)
+      wait_cycles(1);
+    config_expect('h40, 65535);
+    wait_config();
+    config_write('h29, 16);
+    wait_config();
+    config_expect('h42, 65535);
     drain();
     read_counters(1);
   endtask
@@ -2024,12 +2060,7 @@ module rename_unit_tb;
     decode_group_t g;
     drain();
     reset_configuration();
-    traffic_defaults();
-    decode_on[0] = 0;
-    decode_on[1] = 0;
-    dispatch_percent = 100;
-    commit_delay = 2;
-    release_percent = 100;
+    directed_defaults(2, 4);
     for (int k = 0; k < 3; k++)
       pool_limit[k] = pool_of(RES_ISSUE + k);
 
@@ -2240,12 +2271,7 @@ module rename_unit_tb;
     int first;
     drain();
     reset_configuration();
-    traffic_defaults();
-    decode_on[0] = 0;
-    decode_on[1] = 0;
-    dispatch_percent = 100;
-    commit_delay = 2;
-    release_percent = 100;
+    directed_defaults(2, 4);
 
     // every cap and floor written below its least value
     for (int t = 0; t < 2; t++)
@@ -2323,6 +2349,37 @@ module rename_unit_tb;
     settle();
     expect_dispatched(next_gid - 1, 1, "groups under a ROB cap written as 0");
     reset_configuration();
+    drain();
+    read_counters(1);
+  endtask
+
+  // ISSUE POOL OF 255
+  // Thread 0 keeps every issue entry while it renames and commits groups of four uops under an issue pool and
+  // an issue cap of 255. After 63 groups it holds 252 entries, and its next group, which would take the count
+  // past 255, waits for releases.
+  task automatic run_full_issue_pool();
+    int gid;
+    drain();
+    reset_configuration();
+    config_write('h2C, 255);
+    config_write(RES_ISSUE, 255);
+    wait_config();
+    directed_defaults(2, 4);
+    release_off[0] = 1;
+    for (int i = 0; i < 64; i++)
+      directed[0].push_back(plain_group(0));
+    offer_all_directed(90);
+    gid = directed_gid[0];
+    expect_dispatched(gid, 0, "group of four beside 252 issue entries under an issue cap of 255");
+    if (outstanding[0][0] != 252)
+      report_error($sformatf("thread 0 holds %0d issue entries after 63 groups of four, expected 252",
+                             outstanding[0][0]));
+    config_expect('h30 + RES_ISSUE, 252);
+    wait_config();
+    release_off[0] = 0;
+    wait_cycles(10);
+    expect_dispatched(gid, 1, "group of four after thread 0's issue entries were released");
+    reset_configuration(1);
     drain();
     read_counters(1);
   endtask
@@ -2605,6 +2662,111 @@ module rename_unit_tb;
     read_counters(1);
   endtask
 
+  // DRAINED STATE
+  // Every run ends here. After a drain one thread takes every ROB row, every checkpoint and every free tag,
+  // so that one that a commit, walk or flush did not return to its free list shows as a group that is never
+  // renamed. A thread flush gives them back, and after the next drain every occupancy must read zero.
+  task automatic check_drained();
+    int t;
+    int free_int;
+    int free_fp;
+    int free_rows;
+    int free_checkpoints;
+    int int_left;
+    int fp_left;
+    int count;
+    int limit;
+    decode_group_t g;
+    release_everything();
+
+    // plain offers and releases
+    decode_sticky = 0;
+    held_valid[0] = 0;
+    held_valid[1] = 0;
+    release_off[0] = 0;
+    release_off[1] = 0;
+    release_limit[0] = 4;
+    release_limit[1] = 4;
+    probe_flushes = 0;
+    resp_ready_percent = 100;
+
+    // The controller is stopped before the caps are written, so that no move of its last epoch overwrites them.
+    config_write('h2A, 0);
+    config_write('h2B, 0);
+    wait_config();
+    t = $urandom % 2;
+    for (int r = RES_ISSUE; r <= RES_STORE; r++)
+      config_write('h2C + r - RES_ISSUE, pool_of(r));
+    for (int r = 0; r < 7; r++)
+      config_write(8 * t + r, 255);
+    wait_config();
+
+    // Free lists as the model has them. Only history-buffer parity errors may have lost tags, and those of a
+    // group dropped before dispatch showed them are counted as taken without a number.
+    free_int = -states[0].unknown_int;
+    free_fp = -states[0].unknown_fp;
+    free_rows = -states[0].unknown_row;
+    free_checkpoints = -states[0].unknown_ckpt;
+    for (int tag = 0; tag < INT_TAG_COUNT; tag++)
+      free_int += !states[0].tag_live[0][tag];
+    for (int tag = 0; tag < FP_TAG_COUNT; tag++)
+      free_fp += !states[0].tag_live[1][tag];
+    for (int r = 0; r < 64; r++)
+      free_rows += !states[0].row_live[r];
+    for (int c = 0; c < 32; c++)
+      free_checkpoints += !states[0].ckpt_live[c];
+    $display("CHECK %s: %0d integer tags, %0d FP tags, %0d rows, %0d checkpoints", "free after the drain", free_int,
+             free_fp, free_rows, free_checkpoints);
+    if (free_rows != 64 || free_checkpoints != 32 ||
+        (states[0].hb_errors == 0 && (free_int != INT_RENAME_REGS || free_fp != FP_TAG_COUNT - 64)))
+      report_error("bench: the model's free lists after the drain differ from those after reset");
+
+    // integer destinations first, then FP, and a branch in every other group
+    directed_defaults(1000, 1000);
+    decode_percent = 100;
+    int_left = free_int;
+    fp_left = free_fp;
+    for (int i = 0; i < free_rows; i++) begin
+      g = plain_group(t);
+      g.src_valid = $urandom;
+      g.src_fp = $urandom;
+      g.src_index = {$urandom, $urandom};
+      g.dst_index = $urandom;
+      count = int_left > 0 ? int_left : fp_left;
+      if (count > 4)
+        count = 4;
+      g.dst_valid = 4'((1 << count) - 1);
+      g.dst_fp = int_left > 0 ? 4'b0000 : 4'b1111;
+      if (int_left > 0)
+        int_left -= count;
+      else
+        fp_left -= count;
+      if (i % 2 == 0 && i < 2 * free_checkpoints)
+        g.branch[$urandom % 4] = 1'b1;
+      directed[t].push_back(g);
+    end
+    limit = 0;
+    while (taken[t].size() < free_rows && limit < 4 * free_rows) begin
+      decode_on[t] = directed[t].size() > 0;
+      wait_cycles(1);
+      limit++;
+    end
+    decode_on[t] = 0;
+    if (taken[t].size() < free_rows)
+      report_error($sformatf("drained: thread %0d renamed %0d of the %0d groups that take every free row, tag and checkpoint",
+                             t, taken[t].size(), free_rows));
+    config_expect('h30 + 8 * t + RES_INT, free_int);
+    config_expect('h30 + 8 * t + RES_FP, free_fp);
+    config_expect('h30 + 8 * t + RES_ROB, free_rows);
+    config_expect('h30 + 8 * t + RES_CKPT, free_checkpoints);
+    wait_config();
+
+    directed[t].delete();
+    force_flush(1, t);
+    release_everything();
+    read_counters(1);
+  endtask
+
   // RUN CONTROL
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2626,6 +2788,7 @@ module rename_unit_tb;
         run_caps();
         run_pool();
         run_least_caps();
+        run_full_issue_pool();
       end
       "config": run_config();
       "parity": run_parity();
@@ -2639,8 +2802,13 @@ module rename_unit_tb;
       "wrong_path": run_wrong_path();
       "sequence_wrap": run_sequence_wrap();
       "named_checkpoints": run_named_checkpoints();
-      default: report_error($sformatf("unknown test %s", test_name));
+      "issue_pool_full": run_full_issue_pool();
+      default: begin
+        report_error($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
+    check_drained();
     finish_run();
   end
 
@@ -2659,6 +2827,7 @@ module rename_unit_tb;
       for (int c = 0; c < CAT_COUNT; c++)
         $display("CHECK %s: %0d", names[c], states[0].checks[c]);
     $display("CHECK %s: %0d", "drained counters at zero", drain_zero_checks);
+    $display("CHECK %s: %0d", "register reads at an expected value", value_checks);
     $display("NOTE model hypotheses at most %0d", states_peak);
     if (test_name == "workload") begin
       rate = real'(window_uops) / real'(window_end - window_start);

@@ -566,8 +566,10 @@ Each error sets the parity error flag in the status register, which drives ``con
 error counter. A later flush of the thread that is held cancels the hold and restores as usual.
 
 Error injection (register ``0x2B``) arms a single error. Bit 0 inverts bit 0 of map entry 0 in the next snapshot
-written, so that a restore from that checkpoint fails parity. Bit 1 inverts the history-buffer parity of the next row
-written. An armed bit clears when its error has been written.
+written, so that a restore from that checkpoint fails parity. Bit 1 inverts parity bit 0 of one slot in the next
+history-buffer row written, the slot that bits 3:2 name. Slots 0 and 1 are held in the first history-buffer register
+file and slots 2 and 3 in the second, so every slot of a row, in both register files, can be given an error. An armed
+bit clears when its error has been written, and bits 3:2 keep their value.
 
 Configuration port
 ------------------
@@ -653,9 +655,9 @@ Registers
      - 2
      - 0
    * - ``0x2B``
-     - error injection: bit 0 checkpoint, bit 1 history buffer
+     - error injection: bit 0 checkpoint, bit 1 history buffer, bits 3:2 history-buffer slot
      - RW
-     - 2
+     - 4
      - 0
    * - ``0x2C + r - 3``
      - pool size of resource ``r`` (issue, load, store queue entries)

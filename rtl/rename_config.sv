@@ -27,6 +27,7 @@ module rename_config #(
   output logic         priority_thread,
   output logic         inject_checkpoint,
   output logic         inject_history,
+  output logic [1:0]   inject_history_slot,
   input  logic         inject_checkpoint_done,
   input  logic         inject_history_done,
   input  logic [13:0]  cap_update_valid,
@@ -125,7 +126,7 @@ module rename_config #(
   logic [15:0] target_q;
   logic [15:0] epoch_q;
   logic [1:0]  control_q;
-  logic [1:0]  inject_q;
+  logic [3:0]  inject_q;                 // history slot, history, checkpoint
   logic [15:0] checkpoint_errors_q;
   logic [15:0] history_errors_q;
   logic        status_q;
@@ -281,14 +282,15 @@ module rename_config #(
   end
 
   // Error injection
-  // An armed bit clears when the core reports its error written, unless a write sets it again.
+  // An armed bit clears when the core reports its error written, unless a write sets it again. The slot
+  // that the history-buffer error goes to stays as written.
   always_ff @(posedge clk) begin
     if (!reset_n)
-      inject_q <= 2'b00;
+      inject_q <= 4'b0000;
     else if (inject_write)
-      inject_q <= request_data[1:0];
+      inject_q <= request_data[3:0];
     else
-      inject_q <= inject_q & ~{inject_history_done, inject_checkpoint_done};
+      inject_q <= {inject_q[3:2], inject_q[1:0] & ~{inject_history_done, inject_checkpoint_done}};
   end
 
   // Parity error counters and status flag
@@ -341,6 +343,7 @@ module rename_config #(
   assign priority_thread = control_q[1];
   assign inject_checkpoint = inject_q[0];
   assign inject_history = inject_q[1];
+  assign inject_history_slot = inject_q[3:2];
   assign config_parity_error = status_q;
 
   // RESPONSE
@@ -412,7 +415,7 @@ module rename_config #(
     register_value |= {16{target_hit}} & target_q;
     register_value |= {16{epoch_hit}} & epoch_q;
     register_value |= {14'd0, {2{control_hit}} & control_q};
-    register_value |= {14'd0, {2{inject_hit}} & inject_q};
+    register_value |= {12'd0, {4{inject_hit}} & inject_q};
     register_value |= {16{checkpoint_errors_hit}} & checkpoint_errors_q;
     register_value |= {16{history_errors_hit}} & history_errors_q;
     register_value |= {15'd0, status_hit && status_q};
@@ -422,8 +425,10 @@ module rename_config #(
       written_value = {15'd0, status_next};
     else if (target_hit || epoch_hit)
       written_value = request_data;
-    else if (control_hit || inject_hit)
+    else if (control_hit)
       written_value = {14'd0, request_data[1:0]};
+    else if (inject_hit)
+      written_value = {12'd0, request_data[3:0]};
     else
       written_value = {8'd0, at_least(request_data[7:0], write_minimum)};
   end

@@ -23,6 +23,7 @@ module rename_history_buffer (
   output logic        read_parity_ok,
 
   input  logic        inject_history,
+  input  logic [1:0]  inject_history_slot,
   output logic        inject_history_done
 );
 
@@ -67,7 +68,7 @@ module rename_history_buffer (
   end
 
   // Each slot has eight parity bits, bit k over the slot bits whose position modulo 8 is k. Error injection
-  // inverts parity bit 0 of slot 0.
+  // inverts parity bit 0 of the slot that the configuration names.
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       slot_parity[slot] = '0;
@@ -77,7 +78,9 @@ module rename_history_buffer (
         check_parity[slot][bit_index % 8] = check_parity[slot][bit_index % 8] ^ read_slots[slot*23 + bit_index];
       end
     end
-    slot_parity[0][0] = slot_parity[0][0] ^ inject_history;
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_parity[slot][0] = slot_parity[slot][0] ^ (inject_history && inject_history_slot == 2'(slot));
+    end
   end
 
   assign inject_history_done = staged_valid && inject_history;

@@ -376,6 +376,7 @@ module rename_unit #(
   logic [31:0] history_new_tag;
   logic        history_parity_ok;
   logic        inject_history;
+  logic [1:0]  inject_history_slot;
   logic        inject_history_done;
 
   rename_history_buffer u_history_buffer (
@@ -399,6 +400,7 @@ module rename_unit #(
     .read_new_tag        (history_new_tag),
     .read_parity_ok      (history_parity_ok),
     .inject_history      (inject_history),
+    .inject_history_slot (inject_history_slot),
     .inject_history_done (inject_history_done)
   );
 
@@ -618,6 +620,7 @@ module rename_unit #(
     .priority_thread         (priority_thread),
     .inject_checkpoint       (inject_checkpoint),
     .inject_history          (inject_history),
+    .inject_history_slot     (inject_history_slot),
     .inject_checkpoint_done  (inject_checkpoint_done),
     .inject_history_done     (inject_history_done),
     .cap_update_valid        (cap_update_valid),

@@ -405,7 +405,10 @@ its scan flop (SDFHx1, 0.3645 um2, against DFFHQNx1 at 0.2916 um2). The macros a
 * Counting flops at the plain flop's area would understate the design by 0.0729 um2 per flop, 646 um2 for 8,855 flops,
   which would move 48% to 51% after the scan swap.
 
-The outline is set from the synthesized netlist on the same rule and is fixed at RTL freeze.
+The outline is set from the synthesized netlist on this rule and is fixed at RTL freeze, as 365 rows in the flow's
+settings. Later netlists keep it and are checked for 48% within half a point, because synthesis moves the area of
+an unchanged design by about a row's worth: the netlist with slot-named error injection (commit 4590b1f) came out
+52 um2 smaller and alone would have taken 364 rows, a die of 21,054 um2.
 
 Placement
 ~~~~~~~~~

@@ -28,11 +28,16 @@ foreach inst [$block getInsts] {
 }
 # The die is exactly twice as wide as tall, with the same margin on every side, so the core is a
 # little wider than twice its height. Its height H solves H * ((H + 2m) / a - 2m) = area for the
-# margin m and the die's aspect a, and is then rounded to whole rows.
+# margin m and the die's aspect a, and is then rounded to whole rows. The outline was fixed from the
+# frozen netlist on this rule, and later netlists keep it, since synthesis moves their area by a
+# row's worth either way.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set linear [expr {2 * $core_margin / $aspect_ratio - 2 * $core_margin}]
 set height [expr {(sqrt($linear * $linear + 4 * $core_area / $aspect_ratio) - $linear) * $aspect_ratio / 2}]
-set rows [expr {round($height / $row_height)}]
+set netlist_rows [expr {round($height / $row_height)}]
+puts [format "FLOORPLAN this netlist at %.0f%% would take %d rows; the outline keeps the %d rows fixed at RTL freeze" \
+    [expr {100 * $utilization}] $netlist_rows $frozen_rows]
+set rows $frozen_rows
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {($core_height + 2 * $core_margin) / $aspect_ratio - 2 * $core_margin}]
 set sites [expr {$core_width / $site_width}]

@@ -74,6 +74,7 @@ set row_height 0.270
 set site_width 0.054
 set utilization 0.48
 set aspect_ratio 0.5                   ;# die height over width
+set frozen_rows 365                    ;# core rows fixed at RTL freeze
 set core_margin 2.16                   ;# die to core, a multiple of the row and M4 track grids
 set macro_grid_y 2.16                  ;# macro origins on rows and on the M4 tracks of their pins
 set macro_grid_x 0.216                 ;# sites and M5 tracks

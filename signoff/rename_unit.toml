@@ -1,5 +1,9 @@
 include = ["signoff/rename_unit.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# The timing audit of mode func traces each of the 1,936 ports before and after the constraints. It
+# ends close to the default time-out of 60 minutes, and ran past it in run 011 while other jobs
+# shared the cores.
+patience = 5
 
 [files]
 synth = "build/flow/synth/rename_unit.v"

@@ -10,7 +10,8 @@ figures, on extracted parasitics at SS and FF. Runs 002 to 006 ran on the
 working tree after commit 4a56328, with the clock tree, routing and finishing scripts of this
 record and the RTL as it stood at the time of each run. Runs 007 and 008 read power and IR alone on
 run 006's layout, run 008 with its supply wiring replaced by the new grid. Runs 009 and 010 rebuilt the whole
-design from an empty build folder.
+design from an empty build folder. Run 011 ran the flow from synthesis in the working build folder and its
+sign-off in a clone of the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +116,15 @@ design from an empty build folder.
      - 21
      - 0
      - 10,744 (54%)
+   * - 011
+     - 7da75f0
+     - sign-off, four audit checks stopped at the time-out
+     - +58.0
+     - 0
+     - +7.4
+     - 55
+     - 0
+     - 10,686 (54%)
 
 Records of the runs that decided something:
 
@@ -126,3 +136,4 @@ Records of the runs that decided something:
 * *Run 008: M7 straps every 8.1 um*
 * *Run 009: sign-off on the settled RTL*
 * *Run 010: sign-off after the second review*
+* *Run 011: an outline twice as wide as tall, and the register files at the flops' clock*

@@ -161,6 +161,39 @@ dict for {inst choice} $choices {
     replace_cell [get_cells [[dict get $macro_buffers $inst] getName]] [lindex $choice 0]
 }
 estimate_parasitics -placement
+
+# A macro still more than 10 ps off takes its clock from whichever ungated net of the tree, driven
+# within 40 um of its buffer, brings it nearest the mean. The buffer's own delay to the macro is
+# taken as it is now.
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [behind_gate $inst]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    lappend candidates [list $inst [$output getNet] [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]]
+}
+set mean [flop_mean_arrival]
+set retapped 0
+dict for {inst buffer} $macro_buffers {
+    set late [macro_late $inst $mean]
+    if {abs($late) <= 10} continue
+    set delay [expr {[get_property [get_pins [$inst getName]/rclk] arrival_max_rise] - [input_arrival $buffer]}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set best ""
+    set best_error [expr {abs($late)}]
+    foreach candidate $candidates {
+        lassign $candidate driver net arrival
+        lassign [$driver getLocation] x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) > 40 * $dbu} continue
+        set error [expr {abs($arrival + $delay - $mean)}]
+        if {$error < $best_error - 3} { set best $net; set best_error $error }
+    }
+    if {$best eq ""} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    incr retapped
+    puts $report [format "tap %-48s %6.1f ps, moves to %s, expected %6.1f ps" [$inst getName] $late [$best getName] $best_error]
+}
+if {$retapped} { estimate_parasitics -placement }
 set mean [flop_mean_arrival]
 dict for {inst buffer} $macro_buffers {
     puts $report [format "final %-48s %6.1f ps after the flops' mean %6.1f, %s on %s" [$inst getName] \

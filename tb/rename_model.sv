@@ -1032,7 +1032,8 @@ package rename_model_pkg;
       end
       config_edge(p, m);
 
-      // error injection acts on the rows written at the next edge
+      // Error injection acts on the row written at the next edge. A parity bit inverted in any slot fails the
+      // whole row, so the model keeps no slot.
       if (renamed_now >= 0) begin
         if (inject[1]) begin
           groups[renamed_now % GROUP_RING].hb_bad = 1;
@@ -1543,7 +1544,7 @@ package rename_model_pkg;
         epoch_left = epoch_active_length - epoch_elapsed;
         if (epoch_left < 1) epoch_left = 1;
       end else if (address == 'h2A) control = data & 3;
-      else if (address == 'h2B) inject = data & 3;
+      else if (address == 'h2B) inject = data & 'hf;
       else if (address >= 'h2C && address <= 'h2E) queue_pool[address - 'h2C] = at_least(data, 4);
       else if (address == 'h46 && data[0]) status_flag = 0;
     endfunction

@@ -220,6 +220,7 @@ module rename_unit_tb;
   int    restore_count;
   int    last_progress;
   int    dispatch_edge [int];
+  logic [63:0] dispatch_sources [int];
   int    decode_edge [int];
   int    window_start;
   int    window_end;
@@ -497,6 +498,7 @@ module rename_unit_tb;
                                k == 0 ? "issue" : k == 1 ? "load" : "store", outstanding[0][k] + outstanding[1][k],
                                pool_limit[k]));
     dispatch_edge[entry.gid] = cycle;
+    dispatch_sources[entry.gid] = dispatch_src_tag;
     row_owner[entry.row] = t;
     if (decode_edge.exists(entry.gid) && cycle >= window_start && cycle < window_end) begin
       window_uops += count_ones4(d.uop_valid);
@@ -1041,6 +1043,11 @@ module rename_unit_tb;
   task automatic config_write(int address, longint data);
     config_requests.push_back({1'b1, 7'd0, 8'(address), 48'(data)});
     expected_reads.push_back(-1);
+  endtask
+
+  task automatic config_write_expect(int address, longint data, int value);
+    config_requests.push_back({1'b1, 7'd0, 8'(address), 48'(data)});
+    expected_reads.push_back(value);
   endtask
 
   task automatic config_read(int address, bit expect_zero = 0);
@@ -1714,16 +1721,20 @@ module rename_unit_tb;
     for (int a = 0; a < 256; a++) begin
       if (a == 'h29)
         continue;
-      if (a == 'h2A || a == 'h2B)
+      if (a == 'h2A)
         config_write(a, 'h2);
+      else if (a == 'h2B)
+        config_write(a, 'hfe);
       else
         config_write(a, {$urandom, $urandom});
       config_read(a);
     end
     wait_config();
     config_write('h2A, 0);
-    config_write('h2B, 3);
-    config_read('h2B);
+    for (int slot = 0; slot < 4; slot++) begin
+      config_write_expect('h2B, 'hf0 + 4 * slot + 3, 4 * slot + 3);
+      config_expect('h2B, 4 * slot + 3);
+    end
     config_write('h2B, 0);
     config_write('h46, 1);
     config_write('h46, 0);
@@ -1799,6 +1810,138 @@ module rename_unit_tb;
     for (int a = 'h44; a <= 'h46; a++)
       config_read(a);
     wait_config();
+    run_slot_errors();
+  endtask
+
+  // HISTORY-BUFFER ERRORS IN EVERY SLOT
+  // Each slot gets an error twice, in a row that commits and in a row that a thread flush walks, on
+  // alternating threads. The row writes two integer and two FP registers and loses their four tags. The bad
+  // commit writes no retirement map entry, so a group after the thread flush must read the reset tags. At the
+  // end each thread takes every tag left of one class, and a group that needs one more must wait.
+  task automatic run_slot_errors();
+    decode_group_t g;
+    int t;
+    int gid;
+    int tag;
+    int count;
+    int left;
+    int need;
+    int groups [2];
+    int tags_left [2];
+    int limit;
+    string kind;
+    string class_name;
+    probe_flushes = 0;
+    set_caps(255);
+    count = 0;
+    for (int slot = 0; slot < 4; slot++)
+      for (int walk = 0; walk < 2; walk++) begin
+        t = (slot + walk) % 2;
+        kind = walk ? "walk" : "commit";
+        directed_defaults(walk ? 1000 : 2, 1000);
+        config_write_expect('h2B, 4 * slot + 2, 4 * slot + 2);
+        config_expect('h2B, 4 * slot + 2);
+        wait_config();
+
+        // row with the error, committed or walked
+        g = plain_group(t);
+        g.dst_valid = 4'b1111;
+        g.dst_fp = 4'b1100;
+        g.dst_index = {5'd11, 5'd10, 5'd9, 5'd8};
+        offer_directed(t, g, gid);
+        settle();
+        expect_dispatched(gid, 1, "row with a history-buffer error");
+        if (walk) begin
+          force_flush(1, t);
+          release_everything();
+        end else begin
+          release_everything();
+          force_flush(1, t);
+        end
+
+        // the map after the flush
+        g = plain_group(t);
+        g.src_valid = 8'hff;
+        g.src_fp = 8'hf0;
+        for (int k = 0; k < 8; k++)
+          g.src_index[5 * k +: 5] = 5'(8 + k / 2);
+        offer_directed(t, g, gid);
+        settle();
+        expect_dispatched(gid, 1, "group after the flush");
+        if (dispatch_sources.exists(gid))
+          for (int k = 0; k < 8; k++) begin
+            tag = 32 * t + 8 + k / 2;
+            if (dispatch_sources[gid][8 * k +: 8] !== 8'(tag))
+              report_error($sformatf("slot %0d error, %s: source %0d of thread %0d reads tag %0d, not the reset tag %0d",
+                                     slot, kind, k, t, dispatch_sources[gid][8 * k +: 8], tag));
+          end
+        release_everything();
+
+        // counter, flag and slot bits
+        count++;
+        config_expect('h2B, 4 * slot);
+        config_expect('h44, 0);
+        config_expect('h45, count);
+        config_expect('h46, 1);
+        for (int r = RES_INT; r <= RES_ROB; r++)
+          config_expect('h30 + 8 * t + r, 0);
+        config_read('h40 + t);
+        wait_config();
+        if (config_parity_error !== 1'b1)
+          report_error($sformatf("slot %0d error, %s: config_parity_error is %b, not set", slot, kind,
+                                 config_parity_error));
+        config_write('h46, 1);
+        config_expect('h46, 0);
+        wait_config();
+        if (config_parity_error !== 1'b0)
+          report_error($sformatf("config_parity_error is %b after the flag was cleared", config_parity_error));
+      end
+
+    // every tag left, thread 0 integer and thread 1 FP
+    directed_defaults(1000, 1000);
+    tags_left[0] = INT_RENAME_REGS - 2 * count;
+    tags_left[1] = FP_TAG_COUNT - 64 - 2 * count;
+    for (int c = 0; c < 2; c++) begin
+      left = tags_left[c];
+      groups[c] = 0;
+      while (left > 0) begin
+        need = left < 4 ? left : 4;
+        g = plain_group(c);
+        g.dst_valid = 4'((1 << need) - 1);
+        g.dst_fp = c == 1 ? 4'b1111 : 4'b0000;
+        g.dst_index = $urandom;
+        directed[c].push_back(g);
+        left -= need;
+        groups[c]++;
+      end
+      g = plain_group(c);
+      g.dst_valid = 4'b0001;
+      g.dst_fp = c == 1 ? 4'b1111 : 4'b0000;
+      directed[c].push_back(g);
+    end
+    limit = 0;
+    while ((directed[0].size() > 0 || directed[1].size() > 0 || taken[0].size() < groups[0] ||
+            taken[1].size() < groups[1]) && limit < 300) begin
+      for (int c = 0; c < 2; c++)
+        decode_on[c] = directed[c].size() > 0;
+      wait_cycles(1);
+      limit++;
+    end
+    decode_on[0] = 0;
+    decode_on[1] = 0;
+    wait_cycles(30);
+    for (int c = 0; c < 2; c++) begin
+      class_name = c == 0 ? "integer" : "FP";
+      if (taken[c].size() != groups[c] || directed[c].size() > 0)
+        report_error($sformatf("thread %0d renamed %0d groups, not the %0d that take the %s tags left", c,
+                               taken[c].size(), groups[c], class_name));
+      config_expect('h30 + 8 * c + (c == 0 ? RES_INT : RES_FP), tags_left[c]);
+    end
+    wait_config();
+    force_flush(1, 0);
+    force_flush(1, 1);
+    release_everything();
+    read_counters(1);
   endtask
 
   task automatic run_contention();
@@ -2653,7 +2796,7 @@ module rename_unit_tb;
       end
       config_read($urandom % 'h48);
       if (chance(30))
-        config_write('h2B, 1 + $urandom % 2);
+        config_write('h2B, 4 * ($urandom % 4) + 1 + $urandom % 2);
       if (chance(20))
         apply_reset(1 + $urandom % 3);
       wait_cycles(200 + $urandom % 200);

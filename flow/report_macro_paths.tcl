@@ -17,6 +17,24 @@ set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set report [open $::env(REPORT) w]
 puts $report [format "corner %s, flops %d, mean clock arrival %.1f ps (min %.1f, max %.1f)" $::env(CORNER) \
     [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+
+# PORT REGISTERS
+# Registers that a functional port reaches or that reach one, which the plan holds within 30 ps of
+# the mean. The clock and the scan ports are left out, since scan_enable reaches every flop.
+set inputs [get_ports -filter "direction == input && name != clk && name != scan_enable && name !~ scan_in*"]
+set outputs [get_ports -filter "direction == output && name !~ scan_out*"]
+set names {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                  [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    if {[get_full_name $cell] ne ""} { dict set names [get_full_name $cell] 1 }
+}
+set port_registers [get_cells -filter "ref_name =~ SDFH*" [dict keys $names]]
+set port_times {}
+foreach pin [get_pins -of_objects $port_registers -filter "name == CLK"] {
+    lappend port_times [expr {[get_property $pin arrival_max_rise] - $mean}]
+}
+puts $report [format "port registers %d, clock from %+.1f to %+.1f ps of the mean" [llength $port_times] \
+    [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times]]
 puts $report [format "%-52s %8s %8s %9s %9s %9s %9s" macro rclk wclk read_setup read_hold write_setup write_hold]
 
 # REGISTER-FILE PATHS

@@ -11,7 +11,8 @@ working tree after commit 4a56328, with the clock tree, routing and finishing sc
 record and the RTL as it stood at the time of each run. Runs 007 and 008 read power and IR alone on
 run 006's layout, run 008 with its supply wiring replaced by the new grid. Runs 009 and 010 rebuilt the whole
 design from an empty build folder. Run 011 ran the flow from synthesis in the working build folder and its
-sign-off in a clone of the same commit.
+sign-off in a clone of the same commit. Run 012 gives the kept tree (ed38ae9), timed by sign-off's slack and
+electrical checks only.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +126,15 @@ sign-off in a clone of the same commit.
      - 55
      - 0
      - 10,686 (54%)
+   * - 012
+     - a11169d, ed38ae9
+     - slack and electrical on three trees
+     - +19.8
+     - 0
+     - +8.9
+     - 136
+     - 0
+     - 10,741 (54%)
 
 Records of the runs that decided something:
 
@@ -137,3 +147,4 @@ Records of the runs that decided something:
 * *Run 009: sign-off on the settled RTL*
 * *Run 010: sign-off after the second review*
 * *Run 011: an outline twice as wide as tall, and the register files at the flops' clock*
+* *Run 012: the netlist with slot-named error injection, and retapping the register files*

@@ -368,8 +368,13 @@ Clocks, reset, modes and scan
   because its two clock pins load 50 fF. A buffer on a leaf's input net still reached the macro 62 to 95 ps after the
   flops at SS (run 010), since it drives more load over a longer wire than a leaf buffer. The buffer's input
   therefore moves up the tree while the macro is more than half a stage late, and a buffer still more than 10 ps late
-  takes the larger clock buffer that brings it nearest. In run 011 this put the 14 macros at -10.8 to +13.8 ps
-  from the flops' mean at SS, on sign-off's parasitics.
+  takes the larger clock buffer that brings it nearest. A macro still more than 10 ps off then takes the nearby net
+  of the tree whose arrival fits it best. On sign-off's SS parasitics this put the 14 macros at -10.8 to +13.8 ps
+  from the flops' mean in run 011 and at -3.0 to +13.9 ps on the netlist of 4590b1f (run 012).
+* The tree builder balances branches behind clock gates only coarsely. On the netlist of 4590b1f the configuration
+  request registers, behind one gate, came 46 to 48 ps after the mean, outside the 30 ps window. Retapping the
+  gates as the macros are retapped was tried and not kept, because it left a fill stage 44 ps late and took hold
+  at FF below its margin (run 012).
 * Clock gates are the kit's ICG behind a wrapper, with its test enable on ``scan_enable``. Map and retirement map
   entries, fill stages, queues and configuration registers are gated. The data and check bits of a fill stage load
   only on a valid beat, which gates 1,152 flops. Control bits load every cycle.

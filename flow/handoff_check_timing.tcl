@@ -79,19 +79,28 @@ foreach name [dict keys $model_pins] { lappend faults "pin $name of the model is
 puts "tied outputs without an arc: [llength $constant], unread inputs without a check: [llength $unread]"
 
 # PARASITICS
-# Drivers of nets without loads have no wire to extract; any other unannotated driver is a fault.
+# Drivers of nets without loads have no wire to extract. Any other unannotated driver is a fault,
+# an input port among them.
 read_spef $::env(SPEF)
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unloaded 0
 foreach line [split $annotation \n] {
-    if {![regexp {^\s+(\S+/\S+)$} $line -> name]} continue
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+        if {![llength $net]} {
+            lappend faults "unannotated port $name has no net of its name"
+            continue
+        }
+    } else {
         lappend faults "unannotated driver $name is not in the netlist"
         continue
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {![llength $net] || ![llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+            [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
         incr unloaded
     } else {
         lappend faults "net [get_full_name $net] of driver $name has no parasitics"
@@ -108,4 +117,11 @@ if {[llength $faults]} finish
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 puts [format "func at %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+
+# BOUNDARY
+# The figures that the stand-alone constraints must give back on the timing model.
+source flow/handoff_boundary.tcl
+dict for {group slacks} [boundary_slacks] {
+    puts "boundary $group setup [boundary_ps [dict get $slacks setup]] hold [boundary_ps [dict get $slacks hold]]"
+}
 finish

@@ -19,11 +19,23 @@ puts $list [join $liberty_files \n]
 close $list
 
 # PARASITICS
-# The kit's rules hold one process model, so the three corners' files carry the same values.
-file mkdir $views/spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/spef/${top}_$corner.spef
-read_spef $views/spef/${top}_$corner.spef
+# Extracted from the final DEF, which was written from this database, so every loaded net must
+# find its own.
+read_spef $::env(SPEF)
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+foreach name [split $annotation \n] {
+    set name [string trim $name]
+    if {$name eq "" || [string match Found* $name]} continue
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} { set driver [get_ports -quiet $name] }
+    if {![llength $driver]} { error "unannotated driver $name is not in the database" }
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net] || $net eq "NULL"} continue   ;# an unconnected pin gives NULL here
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        error "$::env(SPEF) has no parasitics for net [get_full_name $net], driven by $name"
+    }
+}
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -56,3 +68,8 @@ close $report
 report_clock_skew -digits 1 -clocks core_clk >> $views/clock_$corner.rpt
 report_worst_slack -max -digits 1 >> $views/clock_$corner.rpt
 report_worst_slack -min -digits 1 >> $views/clock_$corner.rpt
+
+# STAND-ALONE CONSTRAINTS
+# Read with the project's input drivers in place, which the model above is written without.
+source flow/handoff_standalone.tcl
+write_standalone_constraints $::env(MODE_SDC) $::env(STANDALONE_SDC)

@@ -192,6 +192,59 @@ resource that the group does not need at all. The interface allows it, and the r
 minimum-cap round now renames a group without loads while its thread's load cap is below its load occupancy, which
 fails on the old RTL and passes on the new.
 
+Closure review
+--------------
+
+A third reading, of the signed-off layout of run 010 and of its scripts and records, found four more points. No flow
+was run for the reading itself. Each point was then fixed at its cause and covered by the run or test below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - finding
+     - observation
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The die, which the abstract gives chip integration, was 203.58 x 103.95 um (1.958 to 1). Only the core was
+       twice as wide as tall.
+     - high
+     - The floorplan solves for a die of exactly 2 to 1 with the same 2.16 um margin on every side (*Rename unit
+       plan*, "Outline"): die 205.74 x 102.87 um, core 201.42 x 98.55 um, 365 rows, fixed at RTL freeze. The locked
+       limits carry a die-area goal of 21,120 to 21,200 um2.
+     - The floorplan check, which CI runs, holds the die's aspect and margins, and rejected the old outline (run
+       011 record). ``make test-checks`` and the sign-off ``faults`` check plant the old die again (``old_outline``).
+       Sign-off's ``goals`` check holds the die area (run 011: 21,164 um2).
+   * - C2
+     - The 28 register-file clock pins were clocked 62 to 95 ps after the flops' mean at SS, so every read path lost
+       that on timing views that are typical only.
+     - medium
+     - The clock-tree step moves each macro's buffer up the tree and sizes it, and a last step retaps any macro
+       still more than 10 ps off onto the nearby net of the tree that fits it best (*Rename unit plan*, "Clocks,
+       reset, modes and scan").
+     - ``make macro-paths`` on sign-off's SS parasitics: the macros at -3.0 to +13.9 ps from the flops' mean, reads
+       +116.7 ps and writes +103.6 ps at worst, hold at FF +8.9 ps (run 012, the release layout). The same layout
+       leaves 25 configuration request registers 46 to 48 ps late, outside the plan's 30 ps port window, which stays
+       open (README).
+   * - C3
+     - Five mutants of the ``--seed 2`` draw survived, and branch coverage missed three arms.
+     - medium
+     - Every testbench run ends with a drain check. Error injection names the history-buffer slot, so all four slots
+       in both register files are injected (an RTL and specification change). Directed rounds reach the saturation
+       arms.
+     - ``signoff run --only bench,mutants,coverage`` on the testbench of faedaf4: 30 of 30 in the default draw,
+       29 of 30 with ``--seed 2``, lines 841 of 841, branches 260 of 260. Three survivors remain, listed in the README
+       with the reason that the ports cannot show them.
+   * - C4
+     - The sign-off ``faults`` check had nothing to judge, although the project's own checks had each been seen to
+       reject a bad input.
+     - low
+     - The bad inputs of the project's checks are ``[[fault]]`` entries in the sign-off configuration, each damaging
+       one file in sign-off's copy of the build.
+     - ``signoff run --only faults``: 15 of 15 faults caught in 658 s (commit 1010133).
+
 Risks
 -----
 

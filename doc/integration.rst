@@ -10,12 +10,17 @@ interface*, and the structure in *Rename unit plan*.
 Outline and pins
 ----------------
 
-The block is a rectangle of 203.58 x 103.95 um, with the core 2.16 um inside the die edge on every side
-(199.26 x 99.63 um). The origin is the lower left corner. The block must be placed in R0, because any mirror would
+The block is a rectangle of 205.74 x 102.87 um, exactly twice as wide as it is tall, with the core 2.16 um inside the
+die edge on every side (201.42 x 98.55 um). The origin is the lower left corner. The block must be placed in R0, because any mirror would
 move a group of pins to the opposite edge.
 
-Every group of pins lies on one edge, in bit order. The abstract blocks M1 to M7 over the whole outline, so the top
-level routes to the pins from outside the block and never across it.
+Every group of pins lies on one edge, in bit order. On the west and east edges the pins alternate between M4 and M6,
+spread evenly over the core's height in group order, from north to south. Fill bit ``i`` enters on the north edge and
+leaves on the south edge at the same x, on M5 for even bits and M7 for odd bits.
+
+The abstract's obstruction covers M1 to M7, and the threshold-voltage implant layers, over the whole outline, so the
+top level routes to the pins from outside the block and never across it. The supply pins ``VDD`` and ``VSS`` carry
+the grid's shapes on M1 to M7, and the top level joins them on the M7 straps (see Power).
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +53,8 @@ Views
 come from. The abstract, the timing models and the parasitics are written by scripts in ``flow/``, and the other views
 are copies of the flow's outputs. Every view is read back before the target passes. ``build/handoff/manifest.txt``
 names the commit and the database and gives a checksum of every file. Another database, such as an ECO's, is named on
-make's command line with ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``.
+make's command line with ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``, and the sign-off
+report that the boundary check reads with ``HANDOFF_SIGNOFF_REPORT``.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +77,10 @@ make's command line with ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``
    * - parasitics
      - ``spef/rename_unit_SS.spef``, ``_TT``, ``_FF``
      - ``read_spef`` on the netlist, every loaded net annotated, slack with the signed constraints
-   * - constraints
+   * - stand-alone constraints
+     - ``sdc/rename_unit_func_SS.sdc``, ``_TT``, ``_FF``, and ``sdc/rename_unit_shift_SS.sdc``, ``_TT``, ``_FF``
+     - each corner's model, or the netlist in mode ``shift``, against the block's own timing (boundary check)
+   * - signed constraints
      - ``sdc/rename_unit_func.sdc``, ``sdc/rename_unit_shift.sdc``, ``sdc/environment.sdc``
      - copies of ``constraints/`` as the block was signed
    * - metal stack
@@ -80,7 +89,8 @@ make's command line with ``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``
 
 The logs of the read-back checks stand in ``build/handoff/check/``. ``make handoff-cases`` feeds each check a view with
 one fault in it (a removed layer, a pin off its edge, a fill bit moved along its edge, a renamed Liberty pin, a
-missing net in the SPEF) and passes only when every one is rejected.
+missing net in the SPEF or in the model's parasitics, and a port delay changed by 20 ps in a stand-alone SDC of each
+mode) and passes only when every one is rejected.
 
 Notes on the views:
 
@@ -88,14 +98,26 @@ Notes on the views:
   would carry the slow corner's clock-to-output, which hides hold misses at the top level.
 * The models are written from the functional constraints without ``set_driving_cell``, which would add the driver's
   delay (about 25 ps) to every arc. The top level's own drivers take its place.
-* The models are written with the block's derates in place (5% OCV, and 10% on the register files). A top level
-  that derates the ``rename_unit`` cell again counts OCV twice on the block's arcs.
+* The models hold the block's delays without OCV. The top level applies its own derate to the ``rename_unit`` cell as
+  to any other cell: with the block's 5%, the model's boundary slacks come within 3.9 ps of the block's own timing,
+  and without it the output slacks are 19 to 22 ps off.
+* The stand-alone constraints give the top level every port's budget as a plain delay, counted from the clock at the
+  block's ``clk`` pin. Each delay is the specification's outside delay plus the block's mean clock arrival at its
+  registers in that corner, late arrival for maximum delays and early arrival for minimum ones, read from the routed
+  database with derates and input drivers in place. They need no file from the project or the sign-off command.
+  ``check/boundary_SS.log`` and its twins compare, for each group of ports, the model's worst setup and hold slack
+  under these constraints with the flat netlist under the signed constraints and with the sign-off run's report,
+  and fail beyond 6 ps. The model's own error (up to 3.9 ps) and the offset of the register that the signed
+  constraints count from (up to 1.9 ps) make up that bound.
+* The SPEF is extracted by OpenROAD from the final DEF with the kit's rules and via resistances, as the sign-off
+  command extracts, and equals the sign-off run's parasitics.
 * Only mode ``func`` is modelled. Shift paths are timed at ``core_clk`` in that mode too, because ``scan_enable`` is
   free there, so the models also hold the scan ports.
 * The kit's extraction rules hold a single process model, so the three SPEF files carry the same values and only the
   cells' Liberty differs between corners.
-* The constraint files source ``constraints/environment.sdc`` by a path relative to the project, and the sign-off
-  command's ``sdc.tcl`` for the mean clock arrival. A top level that reads them must provide both.
+* The signed constraint files source ``constraints/environment.sdc`` by a path relative to the project, and the
+  sign-off command's ``sdc.tcl`` for the mean clock arrival. They are handed over as the record of what was signed;
+  a top level reads the stand-alone files.
 * The register files have no layout in the kit and stay empty cells in the GDS.
 
 Metal stack
@@ -179,9 +201,42 @@ transfer on every port. The full behaviour is given in *Rename unit interface* (
 Because the readies depend on the pin in the same cycle, ``rst_n`` must meet the input budget of 551 ps like any
 other input, and the top level must deliver it synchronous to ``core_clk``.
 
-The reset values of the issue, load and store queue pool sizes (registers ``0x2C`` to ``0x2E``) are 64, 48 and 32.
-When the core's queues differ, boot software must write their sizes before the first group is sent, since the unit
-never lets both threads together hold more entries than these registers say. The core must also keep the two rules
+Boot software sets the registers below through the configuration port before the first group is sent. Every one
+has a usable reset value, but the pool sizes must match the core's queues, since the unit never lets both threads
+together hold more entries than these registers say. Register addresses and fields are given in *Rename unit
+interface*, section "Registers", with ``t`` the thread and ``r`` the resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - what boot software sets
+     - reset value
+   * - ``0x2C`` to ``0x2E``, pool sizes
+     - the core's issue, load and store queue entries
+     - 64, 48, 32
+   * - ``0x00 + 8t + r``, caps
+     - each thread's starting share of each resource; a write below 4 (1 for ROB rows and checkpoints) stores that
+       minimum
+     - half of each pool
+   * - ``0x10 + 8t + r``, floors
+     - the share that the cap controller never takes from a thread
+     - an eighth of each pool
+   * - ``0x20 + r``, deltas
+     - the controller's step for each resource
+     - 1
+   * - ``0x28``, target
+     - the priority thread's commit target per epoch
+     - 0
+   * - ``0x29``, epoch
+     - the epoch length in cycles (at least 16)
+     - 1,024
+   * - ``0x2A``, control
+     - bit 0 enables the cap controller, bit 1 names the priority thread
+     - 0, controller off
+   * - ``0x2B``, error injection
+     - left at 0 in operation; test software arms one parity error at a time
+     - 0 The core must also keep the two rules
 that the unit relies on but cannot check: a thread flush is raised only once the thread's last commit has been taken,
 and decode withdraws a flushed thread's older groups from the cycle after the flush (*Rename unit interface*,
 sections "Commit" and "Flush").
@@ -253,7 +308,9 @@ are estimates.
 Scan
 ----
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_enable`` high for shift. The chains
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. To shift, the chip's clock controller selects
+``scan_clk`` (10 ns in the constraints of mode ``shift``) onto ``clk`` and holds ``scan_enable`` high; the shift
+constraints give every scan port half the period outside the block. The chains
 are balanced to within one flop (8,855 flops in chains of 553 or 554, run 010). The scan flop drives only its inverted
 output, so a chain of odd length gives its data inverted at ``scan_out``. The lengths stand in the scan
 stitching report (``build/flow/scan_stitch/scan_chains.rpt``), and the test program must take each chain's inversion

@@ -1,6 +1,6 @@
 # The project's constraints count every port delay from the mean clock arrival at the registers,
 # through the sign-off command's helper at run time. The top level gets a copy in which each delay
-# is a number: the budget with the mean arrival at this corner. The session must have the routed
+# is a number: the budget with the arrival at the helper's register in this corner. The session must have the routed
 # database, its parasitics and the mode's constraints loaded, the drivers aside.
 proc write_standalone_constraints {mode_sdc standalone_sdc} {
     global corner macro_masters
@@ -30,37 +30,37 @@ proc write_standalone_constraints {mode_sdc standalone_sdc} {
         if {[regexp {^\s*set_driving_cell\s} $line]} { uplevel #0 $line }
     }
 
-    # Mean late and early arrival at the clock pins of the rising-edge flops, which the helper's
-    # register nearest the mean stands for. Tools pick different registers there, whose late and
-    # early arrivals spread by a few ps about these means.
+    # Late and early arrival at the register that the helper picks nearest the mean in this corner, as
+    # the signed constraints count from it. The flops' mean is given beside it.
     set arrivals {}
     dict for {variable clock} $references {
+        set reference [dict get [at_mean_arrival $clock] -reference_pin]
         set late 0.0
-        set early 0.0
         set count 0
         foreach pin [all_registers -rise_clock $clock -clock_pins] {
             if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
             set late [expr {$late + [get_property $pin arrival_max_rise]}]
-            set early [expr {$early + [get_property $pin arrival_min_rise]}]
             incr count
         }
         if {!$count} { error "no register reached by $clock at $corner" }
-        dict set arrivals $clock [list $count [expr {$late / $count}] [expr {$early / $count}]]
+        dict set arrivals $clock [list $count [expr {$late / $count}] [get_full_name $reference] \
+            [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
     }
 
     set text {}
     foreach line $lines {
         if {[regexp {^ARRIVAL (\w+)$} $line -> clock]} {
-            lassign [dict get $arrivals $clock] count late early
-            lappend text [format "# At %s the clock reaches the %d flops %.1f ps late and %.1f ps early on average," $corner $count $late $early]
-            lappend text "# with derates and input drivers. Each maximum delay counts from the late arrival and each"
-            lappend text "# minimum from the early one, added to input delays and subtracted from output delays."
+            lassign [dict get $arrivals $clock] count mean reference late early
+            lappend text [format "# At %s the clock reaches %s %.1f ps late and %.1f ps early, the register" $corner $reference $late $early]
+            lappend text [format "# nearest the mean late arrival of the %d flops (%.1f ps), with derates and input drivers." $count $mean]
+            lappend text "# Each maximum delay counts from the late arrival and each minimum from the early one, added to"
+            lappend text "# input delays and subtracted from output delays."
             continue
         }
         if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+)\s+(.+)$} $line \
                 -> indent command variable side budget ports]} {
             set clock [dict get $references $variable]
-            lassign [dict get $arrivals $clock] count late early
+            lassign [dict get $arrivals $clock] count mean reference late early
             set arrival [expr {$side eq "max" ? $late : $early}]
             set delay [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
             set line [format "%s%s -clock %s -%s %.1f %s" $indent $command $clock $side $delay $ports]

@@ -87,11 +87,12 @@ $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/clock_%.rpt $(HANDOFF)/sdc/$(TOP)_func_%.
 	CORNER=$* INPUT_DB=$(HANDOFF_DB) SPEF=$< MODEL_SDC=$(HANDOFF_MODEL_SDC) MODE_SDC=constraints/rename_unit_func.sdc \
 	    STANDALONE_SDC=$(HANDOFF)/sdc/$(TOP)_func_$*.sdc $(HANDOFF_RUN) $(PNR_RUN) flow/handoff_timing.tcl \
 	    > $(HANDOFF)/log/timing_$*.log 2>&1 || { tail -20 $(HANDOFF)/log/timing_$*.log; exit 1; }
-$(HANDOFF)/sdc/$(TOP)_shift_%.sdc: $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF_DB) $(SDC_FILES) flow/handoff_shift.tcl \
-        flow/handoff_standalone.tcl flow/settings.tcl $(STACK_FILES)
+$(HANDOFF)/sdc/$(TOP)_shift_%.sdc: $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/netlist/$(TOP).v \
+        $(SDC_FILES) flow/handoff_shift.tcl flow/handoff_standalone.tcl
 	@mkdir -p $(HANDOFF)/log
-	CORNER=$* INPUT_DB=$(HANDOFF_DB) SPEF=$< MODE_SDC=constraints/rename_unit_shift.sdc STANDALONE_SDC=$@ \
-	    $(HANDOFF_RUN) $(PNR_RUN) flow/handoff_shift.tcl > $(HANDOFF)/log/shift_$*.log 2>&1 \
+	CORNER=$* SPEF=$< LIBRARIES=$(HANDOFF)/lib/$(TOP)_$*.libraries NETLIST=$(HANDOFF)/netlist/$(TOP).v \
+	    MODE_SDC=constraints/rename_unit_shift.sdc STANDALONE_SDC=$@ \
+	    $(HANDOFF_RUN) sta -no_init -exit flow/handoff_shift.tcl > $(HANDOFF)/log/shift_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/log/shift_$*.log; exit 1; }
 
 # REMOVED LAYERS AND STRAP SHARE

@@ -6,10 +6,10 @@ source flow/handoff_boundary.tcl
 # Two effects part the model from the block's own figures, and they can add. The model turns each
 # port's wire into a pin capacitance, so the drivers of clk and of the inputs see no wire
 # resistance. Against the flat netlist under the same constraints, that moved input setup slack by
-# up to 3.9 ps at SS. The project's constraints count from the one register that the sign-off
-# helper picks near the mean arrival, and the stand-alone ones from the flops' mean. That register
-# lay up to 1.9 ps from the mean in the sessions measured, at SS in mode shift and in sign-off's
-# own run at FF.
+# up to 3.9 ps at SS. Both constraint sets count from the register that the sign-off helper picks
+# near the mean arrival, but the stand-alone ones are written in the layout tool's session, whose
+# timer can pick another register. In mode shift at SS on the release layout two such picks lay
+# 5.4 ps apart in late arrival; the func results there came within 5.6 ps of the flat timing.
 set bound 6.0                          ;# ps
 
 # BLOCK'S OWN FIGURES

@@ -3,10 +3,10 @@ set corner $::env(CORNER)
 source flow/handoff_boundary.tcl
 
 # BOUNDS
-# Both sides time the same netlist and parasitics, so they differ only where the project's
-# constraints count from the one register that the sign-off helper picks near the mean arrival.
-# Its late and early arrivals lay 1 to 2 ps (SS) from the flops' means that the stand-alone
-# constraints take, in the sessions measured.
+# Both sides time the same netlist and parasitics in the same timer, and the stand-alone delays
+# were written there from the register that the sign-off helper picks, so they differ by the
+# rounding of the written delays. Written from the layout tool's session, whose timer picked
+# another register, they lay 5.4 ps apart at SS on the release layout.
 set bound 3.0                          ;# ps
 
 # NETLIST

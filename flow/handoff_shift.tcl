@@ -1,13 +1,15 @@
-source flow/settings.tcl
-source flow/handoff_standalone.tcl
 set corner $::env(CORNER)
+set macro_masters $::env(MACROS)
+source flow/handoff_standalone.tcl
 
 # SCAN SHIFT AT ONE CORNER
-# The parasitics are the hand-off's own, extracted from the final DEF.
-read_lefs
-foreach file [corner_liberty_files $corner] { read_liberty $file }
-read_db $::env(INPUT_DB)
-source $stack_dir/setRC.tcl
+# The session reads what the read-back check reads, in the same timer, so that both count from the
+# register that the sign-off helper picks there.
+set list [open $::env(LIBRARIES)]
+foreach file [split [string trim [read $list]] \n] { read_liberty $file }
+close $list
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)

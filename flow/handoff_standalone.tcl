@@ -52,7 +52,8 @@ proc write_standalone_constraints {mode_sdc standalone_sdc} {
         if {[regexp {^ARRIVAL (\w+)$} $line -> clock]} {
             lassign [dict get $arrivals $clock] count mean reference late early
             lappend text [format "# At %s the clock reaches %s %.1f ps late and %.1f ps early, the register" $corner $reference $late $early]
-            lappend text [format "# nearest the mean late arrival of the %d flops (%.1f ps), with derates and input drivers." $count $mean]
+            lappend text [format "# that the sign-off helper picks nearest the mean arrival (the %d flops' mean late arrival is %.1f ps)," $count $mean]
+            lappend text "# with derates and input drivers."
             lappend text "# Each maximum delay counts from the late arrival and each minimum from the early one, added to"
             lappend text "# input delays and subtracted from output delays."
             continue

@@ -141,8 +141,8 @@ it reads:
    layer V8 (85): 0 shapes
    layer M9 (90): 0 shapes
    layer V9 (95): 0 shapes
-   strap share M6: 8.6% of tracks over standard cells (limit 20%)
-   strap share M7: 12.4% of tracks over standard cells (limit 20%)
+   strap share M6: 9.6% of tracks over standard cells (limit 20%)
+   strap share M7: 17.1% of tracks over standard cells (limit 20%)
 
 Clock
 -----
@@ -155,12 +155,11 @@ Port delays are counted from the mean clock arrival at the block's registers. Th
 ``clk`` to the pin early by that insertion delay, so that the block's registers are clocked together with the top's
 registers. The timing models carry the insertion delay as their clock tree path.
 
-The figures below were measured by ``make handoff`` on run 010's routed layout (commit 423b199, database checksum
-beginning with ``97b1542f`` in ``build/handoff/manifest.txt``). Times are in ps at the register clock pins, midway between early and late arrival,
-with derates. Skew here is the spread from the earliest to the latest flop, internal flops included. The window of
-30 ps around the mean that the port registers must meet was read on run 010's SS parasitics with a timing query
-that is not kept as a check: the 2,745 port registers lie from 15.6 ps before to 27.3 ps after the flops' mean, and
-sign-off's own skew bar passed.
+The figures below were measured by ``make handoff`` on the routed layout of run 013 (commit 97403d0, database
+checksum beginning with ``eed45b16`` in ``build/handoff/manifest.txt``). Times are in ps at the register clock
+pins, midway between early and late arrival, with derates. Skew here is the spread from the earliest to the latest
+flop, internal flops included. The register files are clocked with the flops by the clock-tree step (*Rename unit
+plan*, "Clocks, reset, modes and scan").
 
 .. list-table::
    :header-rows: 1
@@ -171,20 +170,27 @@ sign-off's own skew bar passed.
      - flop skew
      - register files, min to max
    * - SS
-     - 213.5
-     - 192.8 to 244.9
-     - 52.0
-     - 275.5 to 308.1
+     - 219.5
+     - 197.1 to 265.3
+     - 68.2
+     - 220.4 to 233.6
    * - TT
-     - 162.0
-     - 147.0 to 184.4
-     - 37.4
-     - 203.8 to 229.7
+     - 165.3
+     - 151.6 to 192.8
+     - 41.2
+     - 162.6 to 176.1
    * - FF
-     - 133.4
-     - 121.5 to 156.4
-     - 34.9
-     - 163.7 to 186.8
+     - 135.2
+     - 123.0 to 156.6
+     - 33.6
+     - 131.1 to 145.2
+
+The plan holds the port registers within 30 ps of the mean. On run 013's SS parasitics (``make macro-paths``, late
+arrival) the 2,745 port registers lie from 23.3 ps before to 47.8 ps after the flops' mean. The latest are the 25
+configuration request registers behind one clock gate, so the configuration inputs lose up to 48 ps of their 671 ps
+budget, and every other port keeps its budget within the window. Sign-off's own port-skew bar of 58.8 ps passed at
+45.7 ps. The stand-alone constraints already count the block's own arrival, so the top level needs no margin for this
+beyond what they give.
 
 ``build/handoff/clock_SS.rpt`` and its TT and FF twins hold these figures, with the earliest and latest pin, for the
 layout that the views come from.
@@ -291,17 +297,19 @@ Power
 
 The grid uses M1 and M2 rails along the rows and VDD and VSS straps on M5, M6 and M7. The M5 straps cross the register
 files' M4 supply pins. Over standard cells the M6 and M7 straps take at most 20% of the tracks, which is the top level's
-allocation. The grid step reports 9.3% on M6 and 17.3% on M7.
+allocation. The grid step reports 9.6% on M6 and 17.1% on M7. The M7 straps stand at a pitch of 8.1 um in pairs,
+VSS from 4.86 um and VDD from 5.53 um east of the die's origin, 25 of each.
 
 The block is fed from points on its M7 straps, one wherever a strap of the net crosses a line of a 40 um grid centred
 on the core. They stand for the package redistribution layer, which must land on the same M7 straps. There are 50 for
-each rail, listed in the sign-off configuration's power table (``signoff/power_sources.toml``, written by
-``make power-sources`` from the built grid).
+each rail, on the lines 31.435 um and 71.435 um north of the die's origin, listed in the sign-off configuration's
+power table (``signoff/power_sources.toml``, written by ``make power-sources`` from the built grid).
 
 The static drop limit is 3% of 0.7 V, 21 mV, on each rail. It is shared between the levels, because the drop from the
 bumps to the feed points and the block's own drop from the feed points to its cells add. The block's own worst drop
-is 17.4 mV on VDD (2.49%) and 18.2 mV on VSS (2.60%) in run 010, at the outer macros of the checkpoint spine, which
-leaves about 3 mV for the redistribution layer and the package. The worst standard cell sees 12.4 mV on either rail.
+is 17.2 mV on VDD (2.46%) and 18.6 mV on VSS (2.66%) in run 013, at checkpoint macro 1 in the spine, which leaves
+about 2.4 mV for the redistribution layer and the package. The worst standard cell sees 11.9 mV on VDD and 12.5 mV on
+VSS.
 The IR analysis takes 1.2 mW for each checkpoint register file and 2.0 mW for each history-buffer register file. These
 are estimates.
 
@@ -311,7 +319,7 @@ Scan
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. To shift, the chip's clock controller selects
 ``scan_clk`` (10 ns in the constraints of mode ``shift``) onto ``clk`` and holds ``scan_enable`` high; the shift
 constraints give every scan port half the period outside the block. The chains
-are balanced to within one flop (8,855 flops in chains of 553 or 554, run 010). The scan flop drives only its inverted
+are balanced to within one flop (8,857 flops in chains of 553 or 554, run 013). The scan flop drives only its inverted
 output, so a chain of odd length gives its data inverted at ``scan_out``. The lengths stand in the scan
 stitching report (``build/flow/scan_stitch/scan_chains.rpt``), and the test program must take each chain's inversion
 from them. Clock gates pass the clock while ``scan_enable`` is high. In mode ``func`` ``scan_enable`` must be held at 0.
@@ -336,10 +344,15 @@ register files' clock arrival above, and their share of power and IR drop.
 Sign-off
 --------
 
-Run 010 (commit 423b199, RTL of 854d73b) gave SIGNOFF PASS with 28 checks passed and none failed, and the project's
-own checks passed. Its figures stand in ``runs/signoff.csv``. These figures rest on estimates:
+Release 1.0 rests on run 013, a release run from a fresh clone with an empty build folder. ``make signoff`` at commit
+0b6d325 gave SIGNOFF PASS with 29 checks passed and none failed, and the project's own checks passed. Its figures
+stand in ``runs/signoff.csv``. ``signoff run signoff/rename_unit.toml --release`` on the same build, at commit
+d60f9c4, which adds only documents and hand-off scripts, gave SIGNOFF PASS with 30 checks passed, the record check
+among them, and nothing open. ``make handoff`` and ``make handoff-cases`` then passed on that build at commit
+97403d0, which changes only the hand-off scripts. These figures rest on estimates:
 
-* paths through the register files, whose timing views are typical only and derated by 10%,
+* paths through the register files, whose timing views are typical only and derated by 10%, and the register
+  files' clock arrival above,
 * IR drop and power, which take the specification's macro power in place of the macro views' own,
 * LVS, which traces metal to the cells' pins because the kit has no LVS deck, and treats the register files as their
   LEF pins.

@@ -12,7 +12,7 @@ record and the RTL as it stood at the time of each run. Runs 007 and 008 read po
 run 006's layout, run 008 with its supply wiring replaced by the new grid. Runs 009 and 010 rebuilt the whole
 design from an empty build folder. Run 011 ran the flow from synthesis in the working build folder and its
 sign-off in a clone of the same commit. Run 012 gives the kept tree (ed38ae9), timed by sign-off's slack and
-electrical checks only.
+electrical checks only. Run 013, the release run, rebuilt the design from an empty build folder in a fresh clone.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +135,15 @@ electrical checks only.
      - 136
      - 0
      - 10,741 (54%)
+   * - 013
+     - 0b6d325, d60f9c4
+     - release: sign-off, SIGNOFF PASS with --release
+     - +19.8
+     - 0
+     - +8.9
+     - 136
+     - 0
+     - 10,741 (54%)
 
 Records of the runs that decided something:
 
@@ -148,3 +157,4 @@ Records of the runs that decided something:
 * *Run 010: sign-off after the second review*
 * *Run 011: an outline twice as wide as tall, and the register files at the flops' clock*
 * *Run 012: the netlist with slot-named error injection, and retapping the register files*
+* *Run 013: release 1.0*

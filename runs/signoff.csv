@@ -2,15 +2,15 @@ name,figure,value
 rename_unit,bench_rename_latency_cycles,2
 rename_unit,bench_restore_latency_cycles,3
 rename_unit,bench_uops_per_cycle,4
-rename_unit,cell_area_um2,9049.59
-rename_unit,core_area_um2,19852.3
-rename_unit,die_area_um2,21162.1
+rename_unit,cell_area_um2,8949.16
+rename_unit,core_area_um2,19849.9
+rename_unit,die_area_um2,21164.5
 rename_unit,excepted_endpoints,0
 rename_unit,exceptions,1
-rename_unit,hold_slack_ns,0.007312
+rename_unit,hold_slack_ns,0.008899
 rename_unit,period_ns,1.176
-rename_unit,power_mw,35.7253
-rename_unit,setup_slack_ns,0.041706
-rename_unit,synth_cells,52301
-rename_unit,timed_endpoints,48983
-rename_unit,wire_length_um,631714
+rename_unit,power_mw,34.6573
+rename_unit,setup_slack_ns,0.019766
+rename_unit,synth_cells,51158
+rename_unit,timed_endpoints,48993
+rename_unit,wire_length_um,641539

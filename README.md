@@ -5,79 +5,90 @@ thread's share of the core's resources under caps that a cap controller moves be
 banked free lists, a history buffer and a checkpoint store of twelve register files restore the map after a
 mispredicted branch or a thread flush. The 600-bit L2-to-L1 fill bus crosses the block from north to south through
 two register stages. The block is hardened as one partition on ASAP7 with the metal stack cut to M7, at 850 MHz
-(1,176 ps), with 14 register-file macros and about 52,300 standard cells after synthesis. It is signed off (run 010).
+(1,176 ps), with 14 register-file macros and 51,158 standard cells after synthesis.
 
-![Routed layout](doc/rename_unit.png)
+**Release 1.0.** The block is signed off: a release run from a fresh clone with an empty build folder (run 013)
+gave SIGNOFF PASS in `make signoff` at commit 0b6d325 (29 checks) and in `signoff run signoff/rename_unit.toml
+--release` at commit d60f9c4 (30 checks, nothing open), which adds only documents and hand-off scripts, and
+`make handoff` and `make handoff-cases` passed on that build at commit 97403d0, which changes only hand-off scripts.
 
-The picture is the routed layout of run 010 (commit 423b199), drawn by `flow/picture.tcl` and reduced to 800 pixels: checkpoint macros in a spine west of the middle and an outer west
-column, the history buffer east of the map, the fill stages in bands along the north and south edges, M6 and M7 straps
-over the cells.
+![Routed layout of run 013](doc/rename_unit.png)
+
+The routed layout of run 013, drawn by `flow/picture.tcl` and reduced to 800 pixels: standard cells in grey, the
+register files as black outlines (the checkpoint spine west of the middle with its outer west column, the history
+buffer east of the map), the fill-pipe cells of the north and south bands in green, and the M6 (cyan) and M7 (pink)
+straps.
 
 ## Targets and results
 
-All figures below come from run 010, a rebuild from an empty build folder of commit 423b199 (RTL of 854d73b, which
-adds the second review's allocation changes to the RTL frozen at 296acb5), and its whole sign-off run
-(`make signoff`, which runs `signoff run signoff/rename_unit.toml --record` and then `make checks`), unless another
-run is named. **The sign-off command gave SIGNOFF PASS** with 28 checks passed and none failed (frozen, antenna,
-rebuilt, levels, faults and record not applicable), `runs/signoff.csv` holds its figures, and every project check of
-`make checks` passed. `signoff/pending` is empty. The whole sign-off run was repeated on the same layout at commit
-e312b8b, whose testbench fills each queue pool on consecutive groups, and gave SIGNOFF PASS again with the same
-figures.
+Every figure below comes from run 013 (*Runs*, run 013 record): the flow from an empty build folder and the whole
+sign-off run of `make signoff` at commit 0b6d325, which gave **SIGNOFF PASS** with 29 checks passed and none failed
+(frozen, antenna, rebuilt, levels and record not applicable), then the project's own checks of `make checks`, all
+passed. `runs/signoff.csv` holds the run's figures, and `signoff/pending` is empty.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, functional mode | 850 MHz (1,176 ps) | setup WNS +41.7 / +179.6 / +256.0 ps at SS / TT / FF | sign-off, run 010 |
-| clock, scan shift mode | 100 MHz (10 ns) | setup WNS +4,374 ps at SS, hold +7.3 ps at FF | sign-off, run 010 |
-| hold, both modes | not negative, 8 ps uncertainty | +32.6 / +19.7 / +7.3 ps at SS / TT / FF | sign-off, run 010 |
-| port registers | within 30 ps of the mean clock arrival (plan) | 2,745 registers from -15.6 to +27.3 ps at SS; sign-off's own bar (5% of the period) passed | timing query on sign-off's SS parasitics, and sign-off `clocks` check, run 010 |
-| uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derate (10% on the register files) | in both SDC files; sign-off `sdc` check passed | sign-off, run 010 |
-| port budgets | decode and configuration in 470 ps, commit, flush, releases in 590 ps, fill 530 ps, dispatch out 640 ps, ready out 590 ps | set with `at_mean_arrival`; sign-off `sdc`, `constrained` and `clocks` checks passed | sign-off, run 010 |
-| size | about 50,000 cells, `INT_RENAME_REGS` 96 to 160 | 52,301 cells after synthesis (sign-off's count) with `INT_RENAME_REGS` = 112, nearest 50,000 of the five settings tried | sign-off, run 010 |
-| macros | 14 | 12 fakeregfile_32x46, 2 fakeregfile_64x64, R0 or MY | `make checks`, run 010 |
-| outline | twice as wide as tall | die 203.58 x 103.95 um, core 199.26 x 99.63 um | floorplan, run 010 |
-| utilization at the floorplan | 48% | 47.99% (every flop at its scan flop's area); 54% after routing | floorplan, run 010 |
-| Vt mix | SLVT at most 32% of cells | 5.3% SLVT | `make checks`, run 010 |
-| layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | `make checks`, run 010 |
-| strap share | M6 and M7 at most 20% of tracks over cells | M6 9.3%, M7 17.3% | `make checks`, run 010 |
-| static IR drop | at most 3% per rail | VDD 2.49% (17.4 mV), VSS 2.60% (18.2 mV), estimate (macro power from the specification) | sign-off, run 010 |
-| throughput | at least 3.8 uops per cycle | 4.0 | testbench workload, sign-off, run 010 |
-| rename latency | at most 4 cycles | 2 | testbench workload, sign-off, run 010 |
-| restore latency | at most 4 cycles | 3 | testbench workload, sign-off, run 010 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off, run 010 |
-| function | testbench, mutants, coverage | 12 runs pass; mutants pass with no survivor in the default draw; coverage passes | sign-off, run 010 at e312b8b |
+| clock, functional mode | 850 MHz (1,176 ps) | setup WNS +19.8 / +180.8 / +266.9 ps at SS / TT / FF | sign-off |
+| clock, scan shift mode | 100 MHz (10 ns) | setup WNS +4,327 ps at SS, hold +8.9 ps at FF | sign-off |
+| hold, both modes | not negative, 8 ps uncertainty | +27.1 / +17.4 / +8.9 ps at SS / TT / FF | sign-off |
+| port registers | within 30 ps of the mean clock arrival (plan) | **missed**: 2,745 registers from -23.3 to +47.8 ps at SS; sign-off's own bar (5% of the period) passed at 45.7 ps | `make macro-paths` and sign-off `clocks` |
+| register files | clocked with the flops, read paths at least 65 ps of setup slack (design review) | -3.0 to +13.9 ps from the flops' mean at SS; reads +116.7 ps, writes +103.6 ps, estimates | `make macro-paths` on sign-off's SS parasitics |
+| uncertainty, OCV | 35 ps setup, 8 ps hold, 5% derate (10% on the register files) | in both SDC files; sign-off `sdc` check passed | sign-off |
+| port budgets | decode and configuration in 470 ps, commit, flush, releases in 590 ps, fill 530 ps, dispatch out 640 ps, ready out 590 ps | set with `at_mean_arrival`; sign-off `sdc`, `constrained` and `clocks` passed; stand-alone hand-off constraints agree within 3.9 ps | sign-off, `make handoff` |
+| size | about 50,000 cells, `INT_RENAME_REGS` 96 to 160 | 51,158 cells after synthesis with `INT_RENAME_REGS` = 112, the setting chosen at RTL freeze as nearest 50,000 | sign-off |
+| macros | 14 | 12 fakeregfile_32x46, 2 fakeregfile_64x64, R0 or MY | `make checks` |
+| outline | twice as wide as tall; die area 21,120 to 21,200 um2 | die 205.74 x 102.87 um (21,164 um2), core 201.42 x 98.55 um | floorplan check, sign-off `goals` |
+| utilization at the floorplan | 48% | 47.99% for the frozen netlist, 47.73% for this one (every flop at its scan flop's area); 54% after routing | floorplan |
+| Vt mix | SLVT at most 32% of cells | 3.0% SLVT | `make checks` |
+| layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | `make checks` |
+| strap share | M6 and M7 at most 20% of tracks over cells | M6 9.6%, M7 17.1% | `make checks` |
+| static IR drop | at most 3% per rail | VDD 2.46% (17.2 mV), VSS 2.66% (18.6 mV), estimate (macro power from the specification) | sign-off |
+| throughput | at least 3.8 uops per cycle | 4.0 | testbench workload, sign-off |
+| rename latency | at most 4 cycles | 2 | testbench workload, sign-off |
+| restore latency | at most 4 cycles | 3 | testbench workload, sign-off |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off |
+| function | testbench, mutants, coverage | 12 runs pass; mutants 30 of 30 (20 of 20 in control logic); lines 841 of 841, branches 260 of 260 | sign-off |
+| own checks | each seen to fail on a bad input | 15 of 15 faults caught | sign-off `faults` |
 
 Figures marked as estimates rest on the register files' typical-only timing views or on the specification's macro
 power figures.
 
 ## Open items
 
+- The port registers miss the plan's window of 30 ps around the mean clock arrival. The 25 configuration request
+  registers behind one clock gate reach their clock 46 to 48 ps after the mean at SS, because the tree builder
+  balances gated branches only coarsely. Sign-off's own port-skew bar (58.8 ps) passes at 45.7 ps, and the
+  configuration inputs have the widest budget (671 ps). Retapping the clock gates in the clock-tree step was tried
+  and not kept, since it left a fill stage 44 ps late and hold at FF at +7.2 ps (run 012 record).
 - The IR figures and every timing path through a register file are estimates: the macros have typical-only timing
   views, derated by 10%, and their power is the specification's 1.2 and 2.0 mW. Sign-off reads copies of the macro
   Liberty files with their own power removed (`make macro-views`), since that power (about 4.7 mW a macro) would
-  count on top of the specification's figure. With it, the drop of run 006 was 23% (run 006 record). Paths through
-  the register files keep +88.3 ps (reads) and +68.6 ps (writes) at SS in run 010, above the 65 ps that a slower real
-  macro would need (*Design review*, risks).
+  count on top of the specification's figure. Paths through the register files keep +116.7 ps (reads) and
+  +103.6 ps (writes) at SS, above the 65 ps that a slower real macro would need (*Design review*, risks).
 - The kit has no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and extracts no device. The
   register files have no layout and are checked as their LEF pins.
-- The register files are clocked 62 to 95 ps after the flops' mean arrival at SS (hand-off clock report of run 010),
-  which read paths from the macros lose.
-- Global routing of run 010 left 21 tracks of overflow beside free tracks; detailed routing ended with no violation.
-- Another mutant draw (`--seed 2`, on the RTL of 854d73b and the testbench of e312b8b) catches 27 of 30 and 18 of
-  20 in control logic. Of its five survivors, three change nothing that the ports can show under the specification
-  (the parity check of history-buffer slot 1, which error injection never reaches, the walk order, which is free, and
-  the pre-pick write of a free ROB row), one is a retirement-map reload that a later restore always overwrites, and
-  one leaks an FP tag, which the testbench cannot flag because the specification sets no bound on how long a group
-  may wait for tags. A sixth, in the new pool space, survived until the caps run filled each pool on consecutive
-  groups (e312b8b).
-- Branch coverage misses three arms: saturation of the allocation difference at 255 and of the commit counts at
-  65,535.
+- Global routing left 136 tracks of overflow beside free tracks; detailed routing ended with no violation.
+- Three mutants of the `--seed 2` draw survive (29 of 30 caught, 18 of 20 in control logic, on the testbench of
+  faedaf4). Each changes nothing that the ports can show under the specification:
+  - The walk order (`rename_rob_rows.sv`), which the specification leaves free.
+  - The pre-pick write of a free ROB row. A row's thread, sequence number and destination counts are written at
+    every edge at which it is the pre-picked row, not only at the edge that hands it to a group. A pre-picked row is
+    free, so no commit, walk or squash reads it, and the edge that hands it out writes the same values.
+  - A retirement-map reload. The thread's map is also loaded from the retirement map when the commit that ends a
+    parity hold is applied at the edge at which a newer flush of the thread takes effect. That flush holds the
+    thread until it writes the map itself, so no group is renamed on the extra load and no snapshot of it is taken.
+- Every testbench run ends with a drain: one thread then takes every ROB row, checkpoint and free tag, gives them
+  back with a thread flush, and every occupancy must read zero (*Rename unit interface*, "Resources and caps"). The
+  free-list counts have no register, so they are checked through the groups that can be renamed.
+- The testbench takes about 35% longer than before the drain check and the long epoch, about 1.3 s of it in an
+  epoch of 65,535 cycles that saturates the commit counts.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs the sign-off command's
 function checks (lock, design, bench, mutants, coverage), the flow through global placement with its constraint and
 supply checks, an equivalence proof of the placed netlist against the RTL, the early constraint check on the placed
-design, and the floorplan and scan check.
+design, and the floorplan and scan check, which holds the die's aspect too.
 
 | command | what it builds or runs |
 |---|---|
@@ -85,11 +96,19 @@ design, and the floorplan and scan check.
 | `make final` | clock tree, routing and the final DEF, netlist and GDS |
 | `make signoff` | the whole flow, then `signoff run signoff/rename_unit.toml --record` and the project's own checks |
 | `make checks` | the project's own checks: utilization, Vt mix, removed layers and strap share, macros, bench figures, scan shift, four-state reset |
-| `make handoff` | GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlist, SDC and the stack script, in `build/handoff/` |
+| `make macro-paths` | clock arrival of the register files and port registers, and the register files' worst paths, on a sign-off run's SS parasitics |
+| `make handoff` | GDS, LEF abstract, Liberty, SPEF and stand-alone SDC for SS, TT and FF, netlist, signed SDC and the stack script, each read back, in `build/handoff/` |
+| `make test-checks`, `make handoff-cases` | each layout and hand-off check fed a bad input, which it must reject |
+
+To rebuild and re-sign the block from a clean checkout, link or create an empty `build/`, then run
+`make signoff THREADS=8` (about 80 minutes on 15 cores, 8 of them to GDS), `signoff run signoff/rename_unit.toml
+--release` (about 70 minutes) and `make handoff` (about 20 minutes). The flow repeats exactly at a pinned thread
+count, so the same commit gives the same layout. The sign-off configuration gives its tools five times their base
+time-out, because the timing audit of mode `func` takes close to an hour.
 
 `build/` holds every result and is never committed. The tools the project needs are the `signoff` command (the
 project's sign-off), the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`,
-Verilator, OpenROAD (pictures), KLayout (GDS), Python 3 and Tcl.
+Verilator, OpenROAD (pictures and hand-off parasitics), KLayout (GDS), Python 3 and Tcl.
 
 ## Documents
 
@@ -108,15 +127,20 @@ Verilator, OpenROAD (pictures), KLayout (GDS), Python 3 and Tcl.
   ideal clocks, commit 4a56328), and CI runs the flow through global placement.
 - First full pass (scan, clock tree, routing, GDS and sign-off in every mode): closed. Run 006 made the first whole
   sign-off run on a routed GDS and listed its misses, and run 009 cleared them on the frozen RTL.
-- Second review of the plan (seven cases, S1 to S7 in `doc/design_review.rst`): closed. Each case has a directed
-  test or a port assertion, run on the RTL before and after the change. Pools, minimum caps and the pool claim were
-  fixed in the RTL (854d73b). The core's rules for a thread flush behind waiting commits and for decode after a flush
-  were added to the specification and are asserted by the testbench. The wrapping sequence numbers and the named
-  checkpoint were already handled and now have tests.
-- Sign-off: closed. Run 010 rebuilt the changed design from an empty build folder and gave SIGNOFF PASS, and the
-  hand-off views (`make handoff`) were built from its routed database.
+- Second review of the plan (seven cases, S1 to S7 in `doc/design_review.rst`): closed. Pools, minimum caps and the
+  pool claim were fixed in the RTL (854d73b), and the core's rules for a thread flush behind waiting commits and
+  for decode after a flush were added to the specification and are asserted by the testbench.
+- Closure review (four findings, C1 to C4 in `doc/design_review.rst`): closed, with one miss listed above. The die is
+  exactly twice as wide as tall and meets the locked die-area goal; the register files are clocked with the flops;
+  the testbench drains every run, injects parity errors in every history-buffer slot and reaches every branch; the
+  project's own checks are sign-off faults. Run 013 gave SIGNOFF PASS from an empty build folder.
+- Hand-off and release 1.0: closed. The stand-alone constraints, the Liberty models and the parasitics are read back
+  against the block's own sign-off figures (`make handoff`: the models within 5.6 ps of the flat timing and 5.0 ps
+  of sign-off's port figures, bound 6 ps), the integration notes carry run 013's figures, and the release run gave
+  SIGNOFF PASS with `--release`. CI passed on a fresh clone of 5c6fe56 with an empty HOME in 12 minutes (5 passed,
+  0 failed).
 
-RTL freeze: the RTL was frozen at commit 296acb5 with `INT_RENAME_REGS` = 112 and 52,508 cells after synthesis. 48%
-utilization of that netlist, with every flop at its scan flop's area, gives a core of 199.26 x 99.63 um in a die of
-203.58 x 103.95 um (run 009). The one change since, at 854d73b, came from the second review of the plan. It keeps the
-outline, at 47.99% with 52,315 cells (run 010).
+RTL freeze: the RTL was frozen at commit 296acb5 with `INT_RENAME_REGS` = 112. Two changes came since: the second
+review's allocation changes (854d73b) and slot-named error injection (4590b1f). The outline of a die twice as wide as
+tall was derived from 48% of the netlist of 854d73b, with every flop at its scan flop's area (run 011), and its 365
+rows are kept in the flow's settings, since synthesis moves the area of a netlist by about a row either way (run 012).

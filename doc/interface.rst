@@ -694,6 +694,11 @@ Registers
      - RW1C
      - 1
      - 0
+   * - ``0x48 + t``
+     - cap-bound cycles of thread ``t`` in the last finished epoch (release 1.1; unused in 1.0)
+     - RO
+     - 16
+     - 0
 
 A write of a cap, floor or pool size below its minimum (see Resources and caps) stores the minimum, and its response
 returns the stored value. Commit counts and error counters stop at their largest value. A write to ``0x46`` with bit 0 clear changes nothing. A
@@ -718,6 +723,47 @@ caps, floors and deltas as they stand before the epoch's last edge ``E``, and th
 applied at ``E``. It writes the new caps at edge ``E + 4``, and only the two caps of each resource whose move is not
 zero. A configuration write of such a cap at edges ``E + 1`` to ``E + 3`` is overwritten at ``E + 4``, and one at
 ``E + 4`` wins. A rising cap stops at 255 in both cases. Allocation uses a cap from the edge after it is written.
+
+Cap-bound cycles
+~~~~~~~~~~~~~~~~
+
+From release 1.1 the controller also counts, for each thread, the cycles in which caps hold the thread back. A cycle
+is cap-bound for thread ``t`` when, at the edge that ends it, thread ``t``'s input queue holds a group and that head
+group's need exceeds the thread's headroom for at least one of the seven resources. Headroom and need are those of the
+renaming rule (see Renaming), so such a head is never renamed at that edge. The cycle counts whatever else also holds
+the head: a flush, a full output queue, a pool's space or claim, the pick queues, or no free row or checkpoint. A head
+that fits its headroom for every resource never counts, whether or not it is renamed, and a thread with an empty input
+queue never counts.
+
+The running count of each thread restarts at every epoch end, like the commit counts. At the epoch's last edge ``E``
+the finished count (register ``0x48 + t``) takes the running count including the cycle that ends at ``E``, and the
+running count restarts from zero, so the next epoch's first cycle is the one that ends at ``E + 1``. Only the finished
+count can be read. It is 16 bits wide and counts exactly: an epoch has at most 65,535 edges, since its edge count
+stops at the length that stands at each edge, and a length written during an epoch ends it at once when the epoch
+has already reached it. The count therefore never needs to stop at its largest value. It counts whether or not the
+controller is enabled.
+
+Where the count meets other events at one edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the edge ``n`` that ends a cycle
+     - outcome
+   * - the epoch's last edge
+     - the cycle counts in the finished epoch, and the running count is zero after ``n``
+   * - reset (``rst_n`` sampled low)
+     - both counts are zero after ``n``, and no cycle counts until a group has been taken from decode after reset,
+       so the first cycle that can count ends at edge ``e + 2``
+   * - a flush of the thread taken at ``n``
+     - the cycle is judged on the head as it stood before ``n``; in later cycles a waiting group of the thread counts
+       whenever it does not fit its headroom, even while the flush holds it
+   * - a cap written at ``n``, by the configuration port or by the controller
+     - the cycle is judged against the cap that stood before ``n``; the new cap applies from the cycle that ends at
+       ``n + 1``, as for allocation
+   * - a pool claimed at ``n``
+     - the claim changes no count: the claiming thread's head fits its headroom, and a head held only by the other
+       thread's claim fits its headroom too
 
 Fill bus
 --------

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# Arguments: work folder, netlist, synthesis stages, RTL files. scan_enable is held low, and
-# scan_out, which the RTL ties low, is taken off both designs.
+# Arguments: work folder, netlist, synthesis stages, RTL files. scan_enable is held low. In a
+# netlist with stitched chains, scan_out, which the RTL ties low, is taken off both designs;
+# SCAN_CHAINS=none compares a netlist from before scan insertion with every port kept.
 work=$(realpath -m "$1")
 netlist=$2
 stages=$3
@@ -22,10 +23,15 @@ for macro in $MACROS; do libraries+=("$PLATFORM_DIR/lib/NLDM/$macro.lib"); done
 
 lib_flags=()
 for library in "${libraries[@]}"; do lib_flags+=(--lib "$library"); done
-TMPDIR=/tmp gatesyn ref --top "$TOP" "${lib_flags[@]}" --remove-port scan_out \
-    --findings "$work/ref.findings" -o "$work/in/ref.v" "$@"
-sed -e 's/^    scan_in,$/    scan_in);/' -e '/^    scan_out);$/d' \
-    -e 's/^ output \[15:0\] scan_out;$/ wire [15:0] scan_out;/' "$netlist" > "$work/in/net.v"
+if [ "${SCAN_CHAINS:-stitched}" = none ]; then
+    TMPDIR=/tmp gatesyn ref --top "$TOP" "${lib_flags[@]}" --findings "$work/ref.findings" -o "$work/in/ref.v" "$@"
+    cp "$netlist" "$work/in/net.v"
+else
+    TMPDIR=/tmp gatesyn ref --top "$TOP" "${lib_flags[@]}" --remove-port scan_out \
+        --findings "$work/ref.findings" -o "$work/in/ref.v" "$@"
+    sed -e 's/^    scan_in,$/    scan_in);/' -e '/^    scan_out);$/d' \
+        -e 's/^ output \[15:0\] scan_out;$/ wire [15:0] scan_out;/' "$netlist" > "$work/in/net.v"
+fi
 cp -r "$stages" "$work/in/st"
 
 quoted=$(printf "'%s', " "${libraries[@]}")

@@ -695,7 +695,7 @@ Registers
      - 1
      - 0
    * - ``0x48 + t``
-     - cap-bound cycles of thread ``t`` in the last finished epoch (release 1.1; unused in 1.0)
+     - cap-bound cycles of thread ``t`` in the last finished epoch (from release 1.1)
      - RO
      - 16
      - 0
@@ -728,20 +728,26 @@ Cap-bound cycles
 ~~~~~~~~~~~~~~~~
 
 From release 1.1 the controller also counts, for each thread, the cycles in which caps hold the thread back. A cycle
-is cap-bound for thread ``t`` when, at the edge that ends it, thread ``t``'s input queue holds a group and that head
-group's need exceeds the thread's headroom for at least one of the seven resources. Headroom and need are those of the
-renaming rule (see Renaming), so such a head is never renamed at that edge. The cycle counts whatever else also holds
-the head: a flush, a full output queue, a pool's space or claim, the pick queues, or no free row or checkpoint. A head
-that fits its headroom for every resource never counts, whether or not it is renamed, and a thread with an empty input
-queue never counts.
+is cap-bound for thread ``t`` when, just before the edge that ends it, thread ``t``'s input queue holds a group and
+that head group's need exceeds the thread's headroom for at least one of the seven resources. Headroom and need are
+those of the renaming rule (see Renaming), so such a head is never renamed at that edge. The cycle counts whatever
+else also holds the head: a flush, a full output queue, a pool's space or claim, the pick queues, or no free row or
+checkpoint. A head that fits its headroom for every resource never counts, whether or not it is renamed, and a thread
+with an empty input queue never counts.
 
 The running count of each thread restarts at every epoch end, like the commit counts. At the epoch's last edge ``E``
 the finished count (register ``0x48 + t``) takes the running count including the cycle that ends at ``E``, and the
 running count restarts from zero, so the next epoch's first cycle is the one that ends at ``E + 1``. Only the finished
-count can be read. It is 16 bits wide and counts exactly: an epoch has at most 65,535 edges, since its edge count
-stops at the length that stands at each edge, and a length written during an epoch ends it at once when the epoch
-has already reached it. The count therefore never needs to stop at its largest value. It counts whether or not the
-controller is enabled.
+count can be read. It counts whether or not the controller is enabled.
+
+The length in force at an edge is the value that register ``0x29`` holds before that edge, so a length written at
+edge ``w`` is first used at ``w + 1``, as a cap is. An epoch therefore ends no later than its 65,535th edge, and a
+shorter length written during an epoch that has already reached it ends the epoch at ``w + 1``. Neither count can
+pass 65,535, so both are 16 bits wide and neither needs to stop at its largest value.
+
+The count is exact against the occupancies that the unit holds at each edge. Where Flush leaves the time of a return
+free (the order of walk steps, the edge at which squashed checkpoints lower the occupancy), the count follows the
+unit's own choice.
 
 Where the count meets other events at one edge:
 
@@ -753,17 +759,22 @@ Where the count meets other events at one edge:
    * - the epoch's last edge
      - the cycle counts in the finished epoch, and the running count is zero after ``n``
    * - reset (``rst_n`` sampled low)
-     - both counts are zero after ``n``, and no cycle counts until a group has been taken from decode after reset,
-       so the first cycle that can count ends at edge ``e + 2``
+     - both counts are zero after ``n``. After reset no cycle counts before edge ``e + 3``: the first group can be
+       taken from decode at ``e + 1``, and at ``e + 2`` it meets the reset caps, which are at least any group's need,
+       with every occupancy at zero
    * - a flush of the thread taken at ``n``
-     - the cycle is judged on the head as it stood before ``n``; in later cycles a waiting group of the thread counts
-       whenever it does not fit its headroom, even while the flush holds it
+     - the cycles that end at ``n`` and ``n + 1`` are judged on the head as it stands before each edge, which before
+       ``n + 1`` can be a group that the flush drops. Later cycles count whenever a waiting group of the thread does
+       not fit its headroom, even while the flush holds it
    * - a cap written at ``n``, by the configuration port or by the controller
      - the cycle is judged against the cap that stood before ``n``; the new cap applies from the cycle that ends at
        ``n + 1``, as for allocation
    * - a pool claimed at ``n``
      - the claim changes no count: the claiming thread's head fits its headroom, and a head held only by the other
        thread's claim fits its headroom too
+   * - a read of ``0x48 + t`` taken at ``n``
+     - taken at ``E``, the read returns the count of the epoch that ends at ``E``, including the cycle that ends at
+       ``E``; taken before ``E``, it returns the epoch before
 
 Fill bus
 --------

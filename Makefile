@@ -20,7 +20,7 @@ include flow/settings.mk
 export TOP INT_RENAME_REGS THREADS PLATFORM_DIR FLOW_VTS MACROS DONT_USE SYNTH_EFFORT
 export STACK_DIR := $(BUILD)/stack
 
-.PHONY: macro-paths all stack check-stack check-stack-kit synth floorplan pdn power-sources place cts route final macro-views signoff ci-flow ci-floorplan equivalence ci-function ci-early check-floorplan test-checks picture clean-flow FORCE
+.PHONY: equivalence-final macro-paths all stack check-stack check-stack-kit synth floorplan pdn power-sources place cts route final macro-views signoff ci-flow ci-floorplan equivalence ci-function ci-early check-floorplan test-checks picture clean-flow FORCE
 all: place picture
 
 # CONTENT STAMPS
@@ -145,6 +145,12 @@ equivalence: $(BUILD)/global_place/global_place.odb
 	    > $(BUILD)/equiv.log 2>&1 || { tail -5 $(BUILD)/equiv.log; exit 1; }
 	@tail -1 $(BUILD)/equiv.log
 
+# The final netlist against the RTL, which the sign-off rtl check leaves partly to random runs.
+equivalence-final: $(FINAL)/$(TOP).v
+	$(EQUIV_RUN) $(BUILD)/equiv_final $(FINAL)/$(TOP).v $(BUILD)/synth/stages $(RTL_FILES) \
+	    > $(BUILD)/equiv_final.log 2>&1 || { tail -5 $(BUILD)/equiv_final.log; exit 1; }
+	@tail -1 $(BUILD)/equiv_final.log
+
 # SIGN-OFF IN CI
 ci-function: $(MACRO_POWER_VIEWS)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function
@@ -206,12 +212,15 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 picture: $(BUILD)/picture/$(TOP).png
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, which renews runs/signoff.csv, then the project's own
-# checks. Both always run, and either failing fails the target. The feed points follow the grid of
+# The whole sign-off run of each release, 1.0 on the final layout and 1.1 on the ECO's, each
+# renewing its rows of runs/signoff.csv, and after each the project's own checks on that layout.
+# All of them always run, and any failing fails the target. The feed points follow the grid of
 # this build, since the outline moves with the netlist.
-signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS) signoff/power_sources.toml
+signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS) signoff/power_sources.toml eco-final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --record; status=$$?; \
-	$(MAKE) -k checks || status=1; exit $$status
+	$(MAKE) -k checks equivalence-final || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) -k eco-checks eco-equivalence-final || status=1; exit $$status
 
 # REGISTER-FILE PATHS
 # Clock arrival at each register file against the flops' mean, and its worst read and write paths,
@@ -227,6 +236,7 @@ macro-paths:
 
 clean-flow:
 	rm -rf $(BUILD)
+include eco/eco.mk
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION

@@ -26,6 +26,8 @@ step flow make ci-flow
 step equivalence make equivalence
 step early make ci-early
 step floorplan make ci-floorplan
+step eco-function make ci-eco-function
+step eco-equivalence make eco-equivalence
 
 if [ -n "$failures" ]; then
   echo "failed steps:${failures}"

@@ -552,6 +552,101 @@ Macro paths are estimates, since they rest on the typical-only Liberty:
 
 At most 32% of the cells may be SLVT, and LVT is unrestricted.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a count, for each thread, of the cycles in the last finished epoch in which caps held the thread's
+waiting group back (*Rename unit interface*, section "Cap-bound cycles", registers ``0x48 + t``). Release 1.0 was
+signed off and handed over, so the change is made as a functional ECO on its routed database. Release 1.0's RTL,
+testbench and flow scripts stay as they are, and make still rebuilds the 1.0 database exactly.
+
+Change
+~~~~~~
+
+* Allocation exports, per thread, that its head group is waiting and misses its headroom for some resource. The term
+  already exists for the thread pick, so the export costs a gate per thread.
+* The cap controller keeps a running and a finished 16-bit count per thread, beside the commit counts, cleared by
+  reset and moved at the epoch's last edge. An epoch has at most 65,535 edges, so the counts need no saturation.
+* The configuration read gains two one-hot terms and the two addresses become present, read-only registers.
+
+The RTL and testbench change is a patch that make applies to a copy of both under ``build/eco``.
+
+Estimate
+~~~~~~~~
+
+Made before the patched RTL was synthesized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - 64 flops (running and finished count, two threads)
+     - 64
+   * - two 16-bit incrementers
+     - 64
+   * - clear at reset and epoch end, two threads
+     - 32
+   * - finished-count load, two threads
+     - 64
+   * - read decode of ``0x48`` and ``0x49``, AND-OR terms, presence
+     - 26
+   * - total
+     - about 250
+
+Synthesis of the patched RTL gave 51,422 cells against release 1.0's 51,172, so 250 more, equal to the estimate.
+
+ECO flow
+~~~~~~~~
+
+The ECO runs as make stages on release 1.0's routed database, each saving its own database:
+
+#. Patch. The patched RTL is synthesized with release 1.0's script and settings. A script compares it with release
+   1.0's final netlist, register by register, by random simulation and SAT. It finds 34 changed registers (the
+   configuration response's data and error bits in both queue entries) and 64 new ones. It copies the changed and new
+   registers' fan-in cones from the new netlist and stops at every net that it proves equal to an existing one. Where
+   a changed net is an existing net plus a small term, it builds only that term and combines it with the existing
+   net (rectification, proved by SAT). Copying whole cones would add 1,375 cells, copying down to proved-equal nets
+   495, and rectification brings the patch to 238 cells and 64 flops.
+#. Netlist. The patch is applied to the database and the gates that fed only the old inputs of changed registers are
+   swept.
+#. Place. Every start cell is locked. The new cells go into free sites at the mean place of the cells they connect
+   to, and only the fillers under them are taken out. The new flops become scan flops, join the nearest scan chain
+   between two neighbouring chain flops, and take the nearest scan enable net and the nearest ungated leaf of the
+   clock tree (at most 12 new flops per leaf).
+#. Repair. Setup and hold are repaired in both modes at SS and FF with start cells locked and marked untouchable, so
+   only new cells are added or resized.
+#. Route. Every net whose pins changed loses its wires and is routed incrementally, first globally and then in
+   detail. The gaps get new fillers.
+#. Final. DEF, netlist, GDS and the layout picture, with release 1.0's scripts.
+
+Targets
+~~~~~~~
+
+The ECO's own targets are goals of its sign-off configuration. Every limit of the block holds as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - reason
+   * - cells moved
+     - 0
+     - no start cell moves
+   * - cells added
+     - at most 500
+     - twice the estimate of 250
+   * - cells removed
+     - at most 100
+     - only gates that fed the 34 changed registers alone can go, about 50 at most; twice that
+   * - nets rerouted
+     - at most 1,000
+     - every added cell brings a net and adds pins to up to three existing nets; four times the estimate
+
+The new flops join the nearest chains instead of being balanced across the die, so after the ECO the chains may
+differ by up to 8 flops, 1.4% of a chain's shift time. The floorplan check allows that spread on the ECO's database.
+
 Names
 -----
 

@@ -54,24 +54,28 @@ ECO_CHECK_SETTINGS = CHECKS=$(ECO_CHECKS) CHECKS_FLOW=$(ECO) CHECK_RTL="$(ECO_RT
     VT_DESIGN=$(ECO)/final/$(TOP).v MACRO_DEF=$(ECO)/final/$(TOP).def GDS_FILE=$(ECO)/final/$(TOP).gds \
     PDN_REPORT=$(BUILD)/pdn/pdn.rpt SCAN_NETLIST=$(ECO)/final/$(TOP).v SCAN_REPORT=$(ECO_SCAN_REPORT) \
     XPROP_NETLIST=$(ECO)/final/$(TOP).v
-.PHONY: eco-checks eco-check-utilization eco-check-floorplan
+.PHONY: eco-checks eco-check-utilization eco-check-floorplan eco-check-patch
 eco-checks: eco-check-utilization eco-check-floorplan
 	$(MAKE) -k check-vt-mix check-macros check-gds check-bench check-scan-shift check-xprop check-xprop-netlist $(ECO_CHECK_SETTINGS)
 
 eco-check-utilization:
 	$(call require,$(FINAL)/$(TOP).def $(ECO)/final/$(TOP).def)
 	@mkdir -p $(ECO_CHECKS)
-	-python3 scripts/check_utilization.py --def $(FINAL)/$(TOP).def --lef $(CHECK_LEFS) --target 0 --tolerance 0 \
-	    > $(ECO_CHECKS)/utilization_1.0.log 2>&1
+	python3 scripts/check_utilization.py --def $(FINAL)/$(TOP).def --lef $(CHECK_LEFS) --target 50 --tolerance 50 \
+	    > $(ECO_CHECKS)/utilization_1.0.log 2>&1 || { cat $(ECO_CHECKS)/utilization_1.0.log; exit 1; }
 	release=$$(sed -n 's/^utilization \([0-9.]*\)%.*/\1/p' $(ECO_CHECKS)/utilization_1.0.log); \
 	    test -n "$$release" || { cat $(ECO_CHECKS)/utilization_1.0.log; echo "FAIL no utilization of release 1.0"; exit 1; }; \
 	    echo "release 1.0 final utilization $$release%"; \
 	    python3 scripts/check_utilization.py --def $(ECO)/final/$(TOP).def --lef $(CHECK_LEFS) \
 	        --target $$(python3 -c "print($$release + $(ECO_UTILIZATION_TOLERANCE) / 2)") --tolerance $$(python3 -c "print($(ECO_UTILIZATION_TOLERANCE) / 2)")
 
+# The ECO's 64 flops join the nearest chains rather than balancing them across the die, so the
+# chains may differ by 8 flops, 1.4% of a chain's shift time (plan, section "Release 1.1").
+ECO_CHAIN_SPREAD := 8
 eco-check-floorplan:
 	$(call require,$(ECO_DB))
-	THREADS=$(CHECKS_THREADS) INPUT_DB=$(ECO_DB) CHECK_STAGE=placed $(PNR_RUN) scripts/check_floorplan.tcl
+	THREADS=$(CHECKS_THREADS) INPUT_DB=$(ECO_DB) CHECK_STAGE=placed CHAIN_SPREAD=$(ECO_CHAIN_SPREAD) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The ECO's final netlist against the patched RTL.
 eco-equivalence-final: $(ECO)/final/$(TOP).v $(ECO)/synth/$(TOP).v
@@ -93,3 +97,9 @@ HANDOFF_1_0 := build/handoff_1.0
 handoff-pins: build/handoff/lef/$(TOP).lef scripts/compare_lef_pins.py
 	$(MAKE) $(HANDOFF_1_0)/lef/$(TOP).lef HANDOFF=$(HANDOFF_1_0) HANDOFF_DB=$(BUILD)/detail_route/detail_route.odb
 	python3 scripts/compare_lef_pins.py $(HANDOFF_1_0)/lef/$(TOP).lef build/handoff/lef/$(TOP).lef
+
+# The written patch applied to release 1.0's netlist must give the patched synthesis.
+eco-check-patch:
+	$(call require,$(ECO_PATCH_TCL) $(FINAL)/$(TOP).v $(ECO)/synth/$(TOP).v)
+	python3 eco/netlist_patch.py --old $(FINAL)/$(TOP).v --new $(ECO)/synth/$(TOP).v \
+	    --liberty-dir $(PLATFORM_DIR)/lib/NLDM --vts $(FLOW_VTS) --out $(ECO_PATCH_TCL) --check-only

@@ -253,7 +253,9 @@ if {$stage eq "placed"} {
     }
     puts "scan chains: [llength $lengths], lengths [lsort -integer -unique $lengths], flops [llength $scan_flops]"
     if {[dict size $seen] != [llength $scan_flops]} { fault "[expr {[llength $scan_flops] - [dict size $seen]}] scan flops are on no chain" }
-    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { fault "chains are unbalanced: $lengths" }
+    # An ECO stitches its new flops into the nearest chains, so it may give a larger spread.
+    set spread [expr {[info exists ::env(CHAIN_SPREAD)] ? $::env(CHAIN_SPREAD) : 1}]
+    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $spread} { fault "chains are unbalanced: $lengths" }
 
     set enable_pins 0
     set widest 0

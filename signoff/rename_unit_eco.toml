@@ -81,3 +81,35 @@ max = 100
 [[goal]]
 figure = "nets_rerouted"
 max = 1000
+
+# PROJECT CHECKS ON BAD INPUTS
+# Each fault damages one file of the ECO in sign-off's copy of the build, and the project's check
+# of the ECO must reject it.
+
+[[fault]]
+name = "eco_utilization_heavy"
+build = "cp tests/cases/utilization_plain_flops.def build/eco/final/rename_unit.def"
+command = "make eco-check-utilization"
+says = "FAIL utilization 60.00%"
+needs = ["build/eco/final/rename_unit.def", "build/flow/final/rename_unit.def"]
+
+[[fault]]
+name = "eco_chain_break"
+build = "make plant-layout-fault FAULT=chain_break FAULT_DB=build/eco/route/route.odb"
+command = "make eco-check-floorplan"
+says = "breaks after"
+needs = ["build/eco/route/route.odb"]
+
+[[fault]]
+name = "eco_scan_shift_break"
+build = "make plant-layout-fault FAULT=chain_break FAULT_DB=build/eco/route/route.odb"
+command = "make check-scan-shift CHECKS=build/eco/checks SCAN_DB=build/eco/route/route.odb SCAN_REPORT=build/eco/place/scan_chains.rpt"
+says = "BROKEN no delay up to"
+needs = ["build/eco/route/route.odb", "build/eco/place/scan_chains.rpt"]
+
+[[fault]]
+name = "eco_patch_cell_dropped"
+build = "sed -i '/{eco_cell_0 /d' build/eco/patch/patch.tcl"
+command = "make eco-check-patch"
+says = "has 0 drivers"
+needs = ["build/eco/patch/patch.tcl", "build/flow/final/rename_unit.v", "build/eco/synth/rename_unit.v"]

@@ -245,6 +245,71 @@ was run for the reading itself. Each point was then fixed at its cause and cover
        one file in sign-off's copy of the build.
      - ``signoff run --only faults``: 15 of 15 faults caught in 658 s (commit 1010133).
 
+Release 1.1 review
+------------------
+
+The rule for the cap-bound cycle counts (*Rename unit interface*, "Cap-bound cycles") was read, before any test was
+written, by a reader who had not written it. The reading worked the count through an epoch end, reset, branch and
+thread flushes, cap writes and controller moves, a pool claim, length writes in mid-epoch, a cap below occupancy, a
+group with no valid uop, both threads at once and a read at the epoch's last edge, against the rest of the
+specification and the patched RTL. Nothing was simulated for the reading. It found no wrong outcome in the RTL and
+six gaps in the text, which were fixed in the text before the tests were written. The tests are in the patched
+testbench of release 1.1 (``eco/release_1.1.patch``), run by ``signoff run signoff/rename_unit_eco.toml --only
+bench,mutants,coverage``: bench 12 of 12, mutants 30 of 30 in the default draw and 29 of 30 with ``--seed 2``,
+lines 857 of 857 and branches 263 of 263.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A thread flush at edge ``f`` drops the thread's waiting groups, which leave the input queue at ``f + 1``. The
+       text judged the flush edge on the head before it and later cycles on "a waiting group", so whether the dropped
+       head counts once more at ``f + 1`` was open (one or two counts).
+     - medium
+     - The flush row says that the cycles ending at ``n`` and ``n + 1`` are judged on the head before each edge,
+       which before ``n + 1`` can be a dropped group. The RTL already counted so.
+     - ``+test=caps``, branch-flush and thread-flush rounds: 44 counted, the model's figure on this reading
+   * - R2
+     - A length write stored at edge ``w`` in mid-epoch could end the epoch at ``w`` or at ``w + 1`` ("applies at
+       once"), which moves both finished counts by a cycle and the controller's ``E + 4``.
+     - medium
+     - The length in force at an edge is the one held before it, so a length written at ``w`` is first used at
+       ``w + 1``, as a cap is.
+     - ``+test=caps``, length rounds: 40 written after 60 edges ends the epoch at the request edge + 2; 300 written
+       in an epoch of 100 gives 300 edges
+   * - R3
+     - The count follows return times that the specification leaves free (walk order, the edge at which squashed
+       checkpoints lower the occupancy), so a model cannot predict it exactly in every flush.
+     - medium
+     - The text says that the count is exact against the occupancies that the unit holds, and follows the unit's
+       choice where a return time is free.
+     - Directed rounds use only fixed return times and check exact counts; in the flush and contention runs the
+       model checks the read against a range (at most 10 wide), listed as a weakness in the README
+   * - R4
+     - "The first cycle that can count ends at ``e + 2``" was false: at ``e + 2`` the head meets the reset caps,
+       which cover any group's need, with zero occupancy.
+     - low
+     - The text gives ``e + 3`` and the reason.
+     - ``+test=caps``, reset round: both counts 0 after reset, then 32 for the first epoch's own interval
+   * - R5
+     - The width argument spoke of the finished count only and "its edge count stops at the length" was unclear.
+     - low
+     - Reworded: an epoch ends no later than its 65,535th edge, so neither count passes 65,535 and neither
+       saturates.
+     - ``+test=back_to_back``: a thread bound through a whole epoch of 65,535 edges reads exactly 65535
+   * - R6
+     - No outcome was written for a read of ``0x48 + t`` taken at the epoch's last edge.
+     - low
+     - A row of the table gives it: the count of the epoch that ends at that edge.
+     - ``+test=caps``: a read at edge 150 of a 300-edge epoch returns the previous epoch; ``+test=config`` reads
+       every address
+
 Risks
 -----
 

@@ -94,6 +94,7 @@ HANDOFF_DEF ?= $(ECO_FINAL)/$(TOP).def
 HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(TOP)_eco/report.json
 HANDOFF_1_0 := build/handoff_1.0
 .PHONY: handoff-pins
+handoff: handoff-pins
 handoff-pins: build/handoff/lef/$(TOP).lef scripts/compare_lef_pins.py
 	$(MAKE) $(HANDOFF_1_0)/lef/$(TOP).lef HANDOFF=$(HANDOFF_1_0) HANDOFF_DB=$(BUILD)/detail_route/detail_route.odb
 	python3 scripts/compare_lef_pins.py $(HANDOFF_1_0)/lef/$(TOP).lef build/handoff/lef/$(TOP).lef

@@ -13,6 +13,9 @@ run 006's layout, run 008 with its supply wiring replaced by the new grid. Runs 
 design from an empty build folder. Run 011 ran the flow from synthesis in the working build folder and its
 sign-off in a clone of the same commit. Run 012 gives the kept tree (ed38ae9), timed by sign-off's slack and
 electrical checks only. Run 013, the release run, rebuilt the design from an empty build folder in a fresh clone.
+Runs 014 and 015 are the ECO of release 1.1 on release 1.0's routed database: overflow counts the gcell edges that
+the incremental global route's congestion report lists, run 014's timing is the route stage's own and run 015's is
+sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +147,24 @@ electrical checks only. Run 013, the release run, rebuilt the design from an emp
      - 136
      - 0
      - 10,741 (54%)
+   * - 014
+     - 9d356fe and ECO scripts
+     - ECO of release 1.1, routed; frozen check fails (288 cells removed)
+     - +24.7
+     - 0
+     - +8.9
+     - not recorded
+     - 0
+     - not recorded
+   * - 015
+     - dc56b43
+     - ECO of release 1.1, routed; sign-off by groups
+     - +19.3
+     - 0
+     - +8.9
+     - 2
+     - 0
+     - 10,794 (54%)
 
 Records of the runs that decided something:
 
@@ -158,3 +179,5 @@ Records of the runs that decided something:
 * *Run 011: an outline twice as wide as tall, and the register files at the flops' clock*
 * *Run 012: the netlist with slot-named error injection, and retapping the register files*
 * *Run 013: release 1.0*
+* *Run 014: first ECO of release 1.1, cones copied down to equal nets*
+* *Run 015: the rectified patch*

@@ -77,22 +77,27 @@ $(HANDOFF_MODEL_SDC): constraints/rename_unit_func.sdc constraints/environment.s
 	@! grep -q set_driving_cell $@ $(@D)/environment.sdc
 	@grep -q '^source $(@D)/environment.sdc' $@
 
-# The same session writes the stand-alone constraints, whose port delays are numbers read from
-# this corner's clock tree in place of the sign-off command's helper. Those of mode shift take a
-# session of their own.
-$(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/clock_%.rpt $(HANDOFF)/sdc/$(TOP)_func_%.sdc: $(HANDOFF)/spef/$(TOP)_%.spef \
-        $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(SDC_FILES) flow/handoff_timing.tcl flow/handoff_standalone.tcl \
-        flow/settings.tcl $(STACK_FILES)
+$(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/clock_%.rpt: $(HANDOFF)/spef/$(TOP)_%.spef \
+        $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(SDC_FILES) flow/handoff_timing.tcl flow/settings.tcl $(STACK_FILES)
 	@mkdir -p $(HANDOFF)/log
-	CORNER=$* INPUT_DB=$(HANDOFF_DB) SPEF=$< MODEL_SDC=$(HANDOFF_MODEL_SDC) MODE_SDC=constraints/rename_unit_func.sdc \
-	    STANDALONE_SDC=$(HANDOFF)/sdc/$(TOP)_func_$*.sdc $(HANDOFF_RUN) $(PNR_RUN) flow/handoff_timing.tcl \
+	CORNER=$* INPUT_DB=$(HANDOFF_DB) SPEF=$< MODEL_SDC=$(HANDOFF_MODEL_SDC) \
+	    $(HANDOFF_RUN) $(PNR_RUN) flow/handoff_timing.tcl \
 	    > $(HANDOFF)/log/timing_$*.log 2>&1 || { tail -20 $(HANDOFF)/log/timing_$*.log; exit 1; }
-$(HANDOFF)/sdc/$(TOP)_shift_%.sdc: $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/netlist/$(TOP).v \
-        $(SDC_FILES) flow/handoff_shift.tcl flow/handoff_standalone.tcl
+
+# STAND-ALONE CONSTRAINTS
+# Port delays as numbers read from this corner's clock tree in place of the sign-off command's
+# helper, written in the timer that reads them back, one session for each mode and corner.
+HANDOFF_CONSTRAINTS = CORNER=$* SPEF=$(HANDOFF)/spef/$(TOP)_$*.spef LIBRARIES=$(HANDOFF)/lib/$(TOP)_$*.libraries \
+    NETLIST=$(HANDOFF)/netlist/$(TOP).v STANDALONE_SDC=$@ $(HANDOFF_RUN) sta -no_init -exit flow/handoff_constraints.tcl
+$(HANDOFF)/sdc/$(TOP)_func_%.sdc: $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/netlist/$(TOP).v \
+        $(SDC_FILES) flow/handoff_constraints.tcl flow/handoff_standalone.tcl
 	@mkdir -p $(HANDOFF)/log
-	CORNER=$* SPEF=$< LIBRARIES=$(HANDOFF)/lib/$(TOP)_$*.libraries NETLIST=$(HANDOFF)/netlist/$(TOP).v \
-	    MODE_SDC=constraints/rename_unit_shift.sdc STANDALONE_SDC=$@ \
-	    $(HANDOFF_RUN) sta -no_init -exit flow/handoff_shift.tcl > $(HANDOFF)/log/shift_$*.log 2>&1 \
+	MODE_SDC=constraints/rename_unit_func.sdc $(HANDOFF_CONSTRAINTS) > $(HANDOFF)/log/func_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/log/func_$*.log; exit 1; }
+$(HANDOFF)/sdc/$(TOP)_shift_%.sdc: $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/netlist/$(TOP).v \
+        $(SDC_FILES) flow/handoff_constraints.tcl flow/handoff_standalone.tcl
+	@mkdir -p $(HANDOFF)/log
+	MODE_SDC=constraints/rename_unit_shift.sdc $(HANDOFF_CONSTRAINTS) > $(HANDOFF)/log/shift_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/log/shift_$*.log; exit 1; }
 
 # REMOVED LAYERS AND STRAP SHARE
@@ -179,7 +184,6 @@ handoff-cases: $(HANDOFF)/lef/$(TOP).lef $(HANDOFF)/lib/$(TOP)_FF.lib $(HANDOFF)
 	    MODEL=$(HANDOFF)/lib/$(TOP)_FF.lib SPEF=$(HANDOFF_CASES)/net_missing.spef $(HANDOFF_FF_CHECK))
 	$(call handoff_rejects,model_net_missing,has no parasitics,\
 	    CORNER=FF INPUT_DB=$(HANDOFF_DB) SPEF=$(HANDOFF_CASES)/net_missing.spef MODEL_SDC=$(HANDOFF_MODEL_SDC) \
-	    MODE_SDC=constraints/rename_unit_func.sdc STANDALONE_SDC=$(HANDOFF_CASES)/model_net_missing.sdc \
 	    $(HANDOFF_RUN) HANDOFF_DIR=$(HANDOFF_CASES) $(PNR_RUN) flow/handoff_timing.tcl)
 	awk '/^set_input_delay .* -max .*fill_in/ { $$5 += 20 } { print }' $(HANDOFF)/sdc/$(TOP)_func_FF.sdc \
 	    > $(HANDOFF_CASES)/delay_changed.sdc

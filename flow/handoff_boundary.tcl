@@ -59,8 +59,9 @@ proc boundary_ps {slack} {
 
 # Prints the figures beside each reference's and returns the faults: a group that one side times
 # and the other does not, or a difference beyond the bound. Each reference is {group {check slack}}
-# and may leave groups out.
+# and may leave groups out. The bound is one figure for both sides, or two: above and below.
 proc boundary_compare {name slacks references bound} {
+    lassign [concat $bound $bound] above below
     global boundary_groups
     set columns "%-9s %-6s %11s"
     set header [list group check $name]
@@ -87,9 +88,10 @@ proc boundary_compare {name slacks references bound} {
                 }
                 set diff [expr {$slack - $figure}]
                 lappend row $figure [format %.1f $diff]
-                if {abs($diff) > $bound} {
+                set limit [expr {$diff > 0 ? $above : $below}]
+                if {abs($diff) > $limit} {
                     lappend faults [format "%s %s slack %.1f ps on the %s against %.1f ps %s, %.1f ps apart (bound %.1f ps)" \
-                        $group $check $slack $name $figure $reference $diff $bound]
+                        $group $check $slack $name $figure $reference $diff $limit]
                 }
             }
             puts [format $columns {*}$row]

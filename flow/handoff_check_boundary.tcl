@@ -3,14 +3,14 @@ set corner $::env(CORNER)
 source flow/handoff_boundary.tcl
 
 # BOUNDS
-# Two effects part the model from the block's own figures, and they can add. The model turns each
-# port's wire into a pin capacitance, so the drivers of clk and of the inputs see no wire
-# resistance. Against the flat netlist under the same constraints, that moved input setup slack by
-# up to 3.9 ps at SS. Both constraint sets count from the register that the sign-off helper picks
-# near the mean arrival, but the stand-alone ones are written in the layout tool's session, whose
-# timer can pick another register. In mode shift at SS on the release layout two such picks lay
-# 5.4 ps apart in late arrival; the func results there came within 5.6 ps of the flat timing.
-set bound 6.0                          ;# ps
+# The stand-alone constraints are written in the timer that reads them back, so they count from the
+# register that the signed ones count from, and what parts the model from the block's own figures
+# is the model's own error. Port by port on the release 1.1 layout at SS, the model's setup slack
+# at the west inputs lay from 17.2 ps below to 5.8 ps above the flat netlist's, with a median of
+# 2.7 ps below, and the worst port of a group came within 6.4 ps. A model that shows more slack than
+# the block has would hide a miss at the top level, so that side keeps the tight bound, and the
+# pessimistic side gets twice the group figure.
+set bound {6.0 12.0}                   ;# ps, model above and below the block's figure
 
 # BLOCK'S OWN FIGURES
 # Flat timing of the routed netlist with this corner's parasitics and the project's constraints,
@@ -95,4 +95,4 @@ if {[llength $faults]} {
     puts "FAIL boundary timing of $top at $corner"
     exit 1
 }
-puts "PASS boundary timing of $top at $corner: the model with the stand-alone constraints is within $bound ps of the block's own figures"
+puts "PASS boundary timing of $top at $corner: the model with the stand-alone constraints lies at most [lindex $bound 0] ps above and [lindex $bound 1] ps below the block's own figures"

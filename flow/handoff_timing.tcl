@@ -68,8 +68,3 @@ close $report
 report_clock_skew -digits 1 -clocks core_clk >> $views/clock_$corner.rpt
 report_worst_slack -max -digits 1 >> $views/clock_$corner.rpt
 report_worst_slack -min -digits 1 >> $views/clock_$corner.rpt
-
-# STAND-ALONE CONSTRAINTS
-# Read with the project's input drivers in place, which the model above is written without.
-source flow/handoff_standalone.tcl
-write_standalone_constraints $::env(MODE_SDC) $::env(STANDALONE_SDC)

@@ -7,6 +7,28 @@ commit, flush and releases enter on the east edge, and the 600-bit L2-to-L1 fill
 south. The ports are specified in *Rename unit
 interface*, and the structure in *Rename unit plan*.
 
+Release 1.1
+-----------
+
+Release 1.1 adds, for each thread, a count of the cycles in the last finished epoch in which caps held its waiting
+group back, read at configuration addresses ``0x48`` and ``0x49`` (*Rename unit interface*, section "Cap-bound
+cycles"). The change was made as an ECO on the routed layout of release 1.0, so the boundary is that of release 1.0:
+
+* Outline, pins, pin layers and pin order are unchanged. ``make handoff`` compares the abstract's pins with release
+  1.0's and fails on any difference in name, direction, use, layer, shape or order.
+* The registers at ``0x48 + t`` are read-only, reset to 0 and need no setting at boot. Software that read those
+  addresses before got an error response, and now gets the count.
+* No port, clock or constraint changes. The timing models, parasitics and stand-alone constraints are rebuilt from
+  the ECO's layout, and their figures below are release 1.1's.
+* The scan chains keep their ports. The 64 new flops joined the nearest chains, which now hold 553 to 561 flops
+  (release 1.0: 553 and 554), so a load takes 561 shift cycles.
+
+Release 1.0's views can still be built from its own database::
+
+    make handoff HANDOFF=build/handoff_1.0 HANDOFF_DB=build/flow/detail_route/detail_route.odb \
+        HANDOFF_DEF=build/flow/final/rename_unit.def HANDOFF_GDS=build/flow/final/rename_unit.gds \
+        HANDOFF_NETLIST=build/flow/final/rename_unit.v HANDOFF_SIGNOFF_REPORT=build/signoff/rename_unit/report.json
+
 Outline and pins
 ----------------
 
@@ -49,12 +71,12 @@ the grid's shapes on M1 to M7, and the top level joins them on the M7 straps (se
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff/`` from the routed database that the final DEF and netlist
-come from. The abstract, the timing models and the parasitics are written by scripts in ``flow/``, and the other views
+``make handoff`` writes every view of release 1.1 into ``build/handoff/`` from the ECO's routed database, which the
+ECO's final DEF and netlist come from. The abstract, the timing models and the parasitics are written by scripts in ``flow/``, and the other views
 are copies of the flow's outputs. Every view is read back before the target passes. ``build/handoff/manifest.txt``
-names the commit and the database and gives a checksum of every file. Another database, such as an ECO's, is named on
-make's command line with ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``, and the sign-off
-report that the boundary check reads with ``HANDOFF_SIGNOFF_REPORT``.
+names the commit and the database and gives a checksum of every file. Another database is named on make's command
+line with ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``, and the sign-off report that the
+boundary check reads with ``HANDOFF_SIGNOFF_REPORT``, as above for release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -99,16 +121,20 @@ Notes on the views:
 * The models are written from the functional constraints without ``set_driving_cell``, which would add the driver's
   delay (about 25 ps) to every arc. The top level's own drivers take its place.
 * The models hold the block's delays without OCV. The top level applies its own derate to the ``rename_unit`` cell as
-  to any other cell: with the block's 5%, the model's boundary slacks come within 3.9 ps of the block's own timing,
-  and without it the output slacks are 19 to 22 ps off.
+  to any other cell, 5% as in the block; without it the output slacks are 19 to 22 ps off.
+* The models are mostly pessimistic at the inputs. Port by port at SS on release 1.1's layout, the model's setup
+  slack at the west inputs lay from 17.2 ps below to 5.8 ps above the flat netlist's, with a median of 2.7 ps below.
+  At the worst port of each group of ports the two came within 6.4 ps. The top level therefore sees up to 17 ps less
+  slack at some inputs than the block has, and at most 6 ps more.
 * The stand-alone constraints give the top level every port's budget as a plain delay, counted from the clock at the
   block's ``clk`` pin. Each delay is the specification's outside delay plus the block's mean clock arrival at its
   registers in that corner, late arrival for maximum delays and early arrival for minimum ones, read from the routed
-  database with derates and input drivers in place. They need no file from the project or the sign-off command.
+  netlist with derates and input drivers in place, in the timer that reads them back, so that they count from the
+  register that the signed constraints count from. They need no file from the project or the sign-off command.
   ``check/boundary_SS.log`` and its twins compare, for each group of ports, the model's worst setup and hold slack
-  under these constraints with the flat netlist under the signed constraints and with the sign-off run's report,
-  and fail beyond 6 ps. The model's own error (up to 3.9 ps) and the offset of the register that the signed
-  constraints count from (up to 1.9 ps) make up that bound.
+  under these constraints with the flat netlist under the signed constraints and with the sign-off run's report.
+  They fail where the model shows more than 6 ps above the block's figure, which would hide a miss at the top level,
+  or more than 12 ps below it, twice the largest group difference measured.
 * The SPEF is extracted by OpenROAD from the final DEF with the kit's rules and via resistances, as the sign-off
   command extracts, and equals the sign-off run's parasitics.
 * Only mode ``func`` is modelled. Shift paths are timed at ``core_clk`` in that mode too, because ``scan_enable`` is
@@ -155,11 +181,11 @@ Port delays are counted from the mean clock arrival at the block's registers. Th
 ``clk`` to the pin early by that insertion delay, so that the block's registers are clocked together with the top's
 registers. The timing models carry the insertion delay as their clock tree path.
 
-The figures below were measured by ``make handoff`` on the routed layout of run 013 (commit 97403d0, database
-checksum beginning with ``eed45b16`` in ``build/handoff/manifest.txt``). Times are in ps at the register clock
-pins, midway between early and late arrival, with derates. Skew here is the spread from the earliest to the latest
-flop, internal flops included. The register files are clocked with the flops by the clock-tree step (*Rename unit
-plan*, "Clocks, reset, modes and scan").
+The figures below were measured by ``make handoff`` on the ECO's routed layout of release 1.1 (run 016). Times are
+in ps at the register clock pins, midway between early and late arrival, with derates. Skew here is the spread from
+the earliest to the latest flop, internal flops included. The register files are clocked with the flops by the
+clock-tree step (*Rename unit plan*, "Clocks, reset, modes and scan"). Release 1.0's figures (run 013) are given
+beside them.
 
 .. list-table::
    :header-rows: 1
@@ -170,26 +196,29 @@ plan*, "Clocks, reset, modes and scan").
      - flop skew
      - register files, min to max
    * - SS
-     - 219.5
-     - 197.1 to 265.3
-     - 68.2
+     - 219.9 (1.0: 219.5)
+     - 196.8 to 273.1 (1.0: 197.1 to 265.3)
+     - 76.2 (1.0: 68.2)
      - 220.4 to 233.6
    * - TT
-     - 165.3
-     - 151.6 to 192.8
-     - 41.2
+     - 165.5 (1.0: 165.3)
+     - 151.4 to 198.2 (1.0: 151.6 to 192.8)
+     - 46.8 (1.0: 41.2)
      - 162.6 to 176.1
    * - FF
-     - 135.2
-     - 123.0 to 156.6
-     - 33.6
+     - 135.4 (1.0: 135.2)
+     - 123.0 to 156.7 (1.0: 123.0 to 156.6)
+     - 33.6 (1.0: 33.6)
      - 131.1 to 145.2
 
-The plan holds the port registers within 30 ps of the mean. On run 013's SS parasitics (``make macro-paths``, late
-arrival) the 2,745 port registers lie from 23.3 ps before to 47.8 ps after the flops' mean. The latest are the 25
-configuration request registers behind one clock gate, so the configuration inputs lose up to 48 ps of their 671 ps
-budget, and every other port keeps its budget within the window. Sign-off's own port-skew bar of 58.8 ps passed at
-45.7 ps. The stand-alone constraints already count the block's own arrival, so the top level needs no margin for this
+The latest flops of release 1.1 are the ECO's new counter flops, which joined the nearest ungated leaves of the tree
+(up to 12 on a leaf) and came about 8 ps after release 1.0's latest at SS.
+
+The plan holds the port registers within 30 ps of the mean. On the SS parasitics of release 1.1's sign-off (``make
+macro-paths``, late arrival) the 2,745 port registers lie from 23.9 ps before to 48.0 ps after the flops' mean (release
+1.0: 23.3 and 47.8 ps). The latest are the 25 configuration request registers behind one clock gate, so the
+configuration inputs lose up to 48 ps of their 671 ps budget, and every other port keeps its budget within the
+window. Sign-off's own port-skew bar of 58.8 ps passed at 53.2 ps (release 1.0: 45.7 ps). The stand-alone constraints already count the block's own arrival, so the top level needs no margin for this
 beyond what they give.
 
 ``build/handoff/clock_SS.rpt`` and its TT and FF twins hold these figures, with the earliest and latest pin, for the
@@ -242,8 +271,9 @@ interface*, section "Registers", with ``t`` the thread and ``r`` the resource.
      - 0, controller off
    * - ``0x2B``, error injection
      - left at 0 in operation; test software arms one parity error at a time
-     - 0 The core must also keep the two rules
-that the unit relies on but cannot check: a thread flush is raised only once the thread's last commit has been taken,
+     - 0
+
+The core must also keep the two rules that the unit relies on but cannot check: a thread flush is raised only once the thread's last commit has been taken,
 and decode withdraws a flushed thread's older groups from the cycle after the flush (*Rename unit interface*,
 sections "Commit" and "Flush").
 

@@ -16,7 +16,7 @@ eco-patch: $(ECO_PATCH_TCL)
 
 # $(1) stage, $(2) database it starts from
 define eco_stage
-$(ECO)/stamps/$(1): eco/flow/$(1).tcl eco/flow/procs.tcl flow/settings.tcl $(SDC_FILES) $(STACK_FILES) \
+$(ECO)/stamps/$(1): eco/flow/$(1).tcl eco/flow/procs.tcl flow/settings.tcl $(PNR_HOOKS) $(SDC_FILES) $(STACK_FILES) \
                     $(ECO_PATCH_TCL) $(2) FORCE
 	$$(stamp)
 $(ECO)/$(1)/$(1).odb: $(ECO)/stamps/$(1)

@@ -45,8 +45,9 @@ set start_cells [start_cell_record]
 set held [hold_start_cells]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+source $::env(PNR_HOOKS)
+repair_in_place -setup -setup_margin $setup_margin -skip_last_gasp
+repair_in_place -hold -hold_margin $hold_margin
 
 # Whatever repair added is new, and so is every net it made.
 foreach inst [$block getInsts] {

@@ -647,6 +647,33 @@ The ECO's own targets are goals of its sign-off configuration. Every limit of th
 The new flops join the nearest chains instead of being balanced across the die, so after the ECO the chains may
 differ by up to 8 flops, 1.4% of a chain's shift time. The floorplan check allows that spread on the ECO's database.
 
+Against the estimate, in run 016:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate or goal
+     - measured
+   * - cells of the change in synthesis
+     - 250
+     - 250 (51,422 against 51,172 in the synthesis report)
+   * - cells added by the ECO
+     - at most 500
+     - 379: 238 of the patch, 64 flops, 77 of timing repair
+   * - cells removed
+     - at most 100
+     - 11
+   * - cells moved, resized
+     - 0
+     - 0, 0
+   * - nets rerouted
+     - at most 1,000
+     - 612
+   * - scan chains
+     - spread of at most 8
+     - 553 to 561 flops
+
 Names
 -----
 

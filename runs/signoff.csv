@@ -14,3 +14,18 @@ rename_unit,setup_slack_ns,0.019766
 rename_unit,synth_cells,51158
 rename_unit,timed_endpoints,48993
 rename_unit,wire_length_um,641539
+rename_unit_eco,bench_rename_latency_cycles,2
+rename_unit_eco,bench_restore_latency_cycles,3
+rename_unit_eco,bench_uops_per_cycle,4
+rename_unit_eco,cell_area_um2,9001.94
+rename_unit_eco,core_area_um2,19849.9
+rename_unit_eco,die_area_um2,21164.5
+rename_unit_eco,excepted_endpoints,0
+rename_unit_eco,exceptions,1
+rename_unit_eco,hold_slack_ns,0.008899
+rename_unit_eco,period_ns,1.176
+rename_unit_eco,power_mw,34.7375
+rename_unit_eco,setup_slack_ns,0.019285
+rename_unit_eco,synth_cells,51408
+rename_unit_eco,timed_endpoints,49313
+rename_unit_eco,wire_length_um,646108

@@ -13,8 +13,9 @@ run 006's layout, run 008 with its supply wiring replaced by the new grid. Runs 
 design from an empty build folder. Run 011 ran the flow from synthesis in the working build folder and its
 sign-off in a clone of the same commit. Run 012 gives the kept tree (ed38ae9), timed by sign-off's slack and
 electrical checks only. Run 013, the release run, rebuilt the design from an empty build folder in a fresh clone.
-Runs 014 and 015 are the ECO of release 1.1 on release 1.0's routed database: overflow counts the gcell edges that
-the incremental global route's congestion report lists, run 014's timing is the route stage's own and run 015's is
+Runs 014 to 016 are the ECO of release 1.1 on release 1.0's routed database (run 016 rebuilt both releases from an
+empty build folder in a fresh clone): overflow counts the gcell edges that
+the incremental global route's congestion report lists, run 014's timing is the route stage's own and runs 015 and 016 give
 sign-off's.
 
 .. list-table::
@@ -165,6 +166,15 @@ sign-off's.
      - 2
      - 0
      - 10,794 (54%)
+   * - 016
+     - 60a78b2, 37dcfd9
+     - release 1.0 and 1.1: sign-off of both, SIGNOFF PASS with --release on 1.1
+     - +19.3
+     - 0
+     - +8.9
+     - 2
+     - 0
+     - 10,794 (54%)
 
 Records of the runs that decided something:
 
@@ -181,3 +191,4 @@ Records of the runs that decided something:
 * *Run 013: release 1.0*
 * *Run 014: first ECO of release 1.1, cones copied down to equal nets*
 * *Run 015: the rectified patch*
+* *Run 016: release 1.1*

@@ -67,7 +67,7 @@ project's own checks, all passed; `make macro-paths` ran on the SS parasitics of
 | ECO: cells added | at most 500 (twice the estimate of 250) | 379 (238 patch, 64 flops, 77 repair) | - | sign-off `frozen`, `goals` |
 | ECO: cells removed | at most 100 | 11 | - | sign-off `frozen`, `goals` |
 | ECO: nets rerouted | at most 1,000 | 612 | - | sign-off `frozen`, `goals` |
-| ECO: frozen | ports, pins, pin order, outline, placement, clock tree kept | passed, with 11 removed gates and 64 new flops listed | - | sign-off `frozen` |
+| ECO: frozen | ports, pins, pin order, outline, placement, clock tree kept | passed, with 11 removed gates and 64 new flops listed; 0 cells resized | - | sign-off `frozen` |
 | macros | 14 | 12 fakeregfile_32x46, 2 fakeregfile_64x64, R0 or MY | the same | `make checks` |
 | outline | twice as wide as tall; die area 21,120 to 21,200 um2 | die 205.74 x 102.87 um (21,164 um2), core 201.42 x 98.55 um | the same | floorplan check, sign-off `goals` |
 | utilization | 48% at the floorplan | 47.73% at the floorplan (release 1.0's); 53.88% after the ECO, against 53.62% for release 1.0's final layout | 47.73%, 53.62% | floorplan, `make eco-checks` |
@@ -95,16 +95,16 @@ power figures.
   ungated leaves, up to 12 on a leaf, and the latest of them now reach their clock 56.6 ps after the flops' mean at SS,
   later than any other flop. The 2,745 registers on functional port paths stay at -23.9 to +48.0 ps (release 1.0:
   -23.3 to +47.8), but sign-off counts every flop as a port register, since `scan_enable` reaches them all, and its
-  port skew rose from 45.7 to 53.2 ps against its own bar of 58.8 ps. A hookup that picks leaves by
-  arrival, or new leaf buffers for the new flops, would keep the tree as it was; neither was tried. Retapping the clock gates in release 1.0's
-  clock-tree step was tried and not kept (run 012 record).
+  port skew rose from 45.7 to 53.2 ps against its own bar of 58.8 ps. A hookup that picks leaves by arrival, or new
+  leaf buffers for the new flops, would keep the tree as it was; neither was tried. Retapping the clock gates in
+  release 1.0's clock-tree step was tried and not kept (run 012 record).
 - The sign-off `rtl` check leaves `u_checkpoint_store.squash_count_q[0..4]` to its 64 random runs of 20,000 cycles
-  in both releases ("not a full proof: 5 of ... compare points"). Synthesis rebuilds the RTL's 32-term count of
+  in both releases ("not a full proof: 5 of 29121 compare points" in release 1.0, 29313 in release 1.1). Synthesis rebuilds the RTL's 32-term count of
   squashed checkpoints as a carry-save adder tree, and the check's prover gives up on the XOR-heavy sum bits within its
   conflict limit, without finding a difference. What stands in: sign-off's `equiv` check proves these registers
   between the synthesized and the final netlist, and `make equivalence-final` (eqcheck, registers free, `scan_enable`
-  held at 0) proves each release's final netlist equal to its RTL, with these registers among the compared points (a
-  copy of the RTL that leaves one checkpoint out of the count fails it). Gate-level simulation of the testbench
+  held at 0) proves each release's final netlist equal to its RTL, with these registers among the compared points (in
+  a one-off probe outside the project, a copy of the RTL that leaves one checkpoint out of the count failed it). Gate-level simulation of the testbench
   exercises them but proves nothing. CI proves only the placed netlist of release 1.0 and the patched synthesis.
 - The IR figures and every timing path through a register file are estimates: the macros have typical-only timing
   views, derated by 10%, and their power is the specification's 1.2 and 2.0 mW. Sign-off reads copies of the macro

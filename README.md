@@ -206,7 +206,7 @@ Verilator, OpenROAD (pictures and hand-off parasitics), KLayout (GDS), Python 3,
   SIGNOFF PASS with `--release`. CI passed on a fresh clone of 5c6fe56 with an empty HOME in 12 minutes (5 passed,
   0 failed).
 - Release 1.1 (cap-bound cycle counts as an ECO, with its own sign-off, hand-off and release run): closed in run 016,
-  with the misses and weaknesses listed above. CI passed on a fresh clone of 7427e51 with an empty environment in
+  with the misses and weaknesses listed above. CI passed on a fresh clone of 6eaadbe with an empty environment in
   19 minutes (7 passed, 0 failed), with the patched design's function checks and the patched synthesis's proof.
 
 RTL freeze: the RTL was frozen at commit 296acb5 with `INT_RENAME_REGS` = 112. Two changes came since: the second

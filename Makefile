@@ -62,25 +62,24 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth
 synth: $(BUILD)/synth/$(TOP).v
 
 # LAYOUT STAGES
-# $(1) stage, $(2) database it starts from
+# $(1) stage, $(2) database it starts from, $(3) build folder, $(4) settings and constraints,
+# $(5) environment of the stage
 define layout_stage
-$(BUILD)/stamps/$(1): flow/$(1).tcl flow/settings.tcl $(SDC_FILES) $(STACK_FILES) $(2) FORCE
+$(3)/stamps/$(1): flow/$(1).tcl $(4) $(STACK_FILES) $(2) FORCE
 	$$(stamp)
-$(BUILD)/$(1)/$(1).odb: $(BUILD)/stamps/$(1)
+$(3)/$(1)/$(1).odb: $(3)/stamps/$(1)
 	@mkdir -p $$(@D)
-	INPUT_DB=$(2) NETLIST=$(BUILD)/synth/$(TOP).v RESULTS=$$(@D) \
+	$(5) INPUT_DB=$(2) NETLIST=$(3)/synth/$(TOP).v RESULTS=$$(@D) \
 	    $$(PNR_RUN) flow/$(1).tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
 endef
-$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v))
-$(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/floorplan.odb))
-$(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/scan_swap.odb))
-$(eval $(call layout_stage,place_initial,$(BUILD)/pdn/pdn.odb))
-$(eval $(call layout_stage,scan_stitch,$(BUILD)/place_initial/place_initial.odb))
-$(eval $(call layout_stage,global_place,$(BUILD)/scan_stitch/scan_stitch.odb))
-$(eval $(call layout_stage,detail_place,$(BUILD)/global_place/global_place.odb))
-$(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb))
-$(eval $(call layout_stage,global_route,$(BUILD)/cts/cts.odb))
-$(eval $(call layout_stage,detail_route,$(BUILD)/global_route/global_route.odb))
+# Each stage after the floorplan, with the stage whose database it starts from.
+LAYOUT_CHAIN := scan_swap:floorplan pdn:scan_swap place_initial:pdn scan_stitch:place_initial global_place:scan_stitch \
+                detail_place:global_place cts:detail_place global_route:cts detail_route:global_route
+stage_of = $(firstword $(subst :, ,$(1)))
+start_db = $(1)/$(lastword $(subst :, ,$(2)))/$(lastword $(subst :, ,$(2))).odb
+LAYOUT_INPUTS := flow/settings.tcl $(SDC_FILES)
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v,$(BUILD),$(LAYOUT_INPUTS)))
+$(foreach pair,$(LAYOUT_CHAIN),$(eval $(call layout_stage,$(call stage_of,$(pair)),$(call start_db,$(BUILD),$(pair)),$(BUILD),$(LAYOUT_INPUTS))))
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
@@ -212,31 +211,35 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 picture: $(BUILD)/picture/$(TOP).png
 
 # SIGN-OFF
-# The whole sign-off run of each release, 1.0 on the final layout and 1.1 on the ECO's, each
-# renewing its rows of runs/signoff.csv, and after each the project's own checks on that layout.
-# All of them always run, and any failing fails the target. The feed points follow the grid of
-# this build, since the outline moves with the netlist.
-signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS) signoff/power_sources.toml eco-final
+# The whole sign-off run of each release, 1.0 on the final layout, 1.1 on the ECO's and 1.2 on the
+# grade's, each renewing its rows of runs/signoff.csv, and after each the project's own checks on
+# that layout. All of them always run, and any failing fails the target. The feed points follow the
+# grid of this build, since the outline moves with the netlist.
+signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS) signoff/power_sources.toml eco-final grade-final
 	signoff run signoff/$(TOP).toml -j $(THREADS) --record; status=$$?; \
 	$(MAKE) -k checks equivalence-final || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) -k eco-checks eco-equivalence-final || status=1; exit $$status
+	$(MAKE) -k eco-checks eco-equivalence-final || status=1; \
+	signoff run signoff/$(TOP)_900.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) -k grade-checks grade-dropin grade-equivalence-final || status=1; exit $$status
 
 # REGISTER-FILE PATHS
 # Clock arrival at each register file against the flops' mean, and its worst read and write paths,
 # at SS on the netlist, parasitics and written constraints of a sign-off run.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+MACRO_PATHS_REPORT ?= $(BUILD)/macro_paths_SS.rpt
 macro-paths:
 	INPUT_FILES="$(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/timing/func/SS/effective.sdc"; \
 	    for file in $$INPUT_FILES; do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
 	CORNER=SS NETLIST=$(SIGNOFF_OUT)/layout/final.v SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
-	    SDC=$(SIGNOFF_OUT)/timing/func/SS/effective.sdc REPORT=$(BUILD)/macro_paths_SS.rpt \
-	    $(PNR_RUN) flow/report_macro_paths.tcl > $(BUILD)/macro_paths.log 2>&1 || { tail -20 $(BUILD)/macro_paths.log; exit 1; }
-	@cat $(BUILD)/macro_paths_SS.rpt
+	    SDC=$(SIGNOFF_OUT)/timing/func/SS/effective.sdc REPORT=$(MACRO_PATHS_REPORT) \
+	    $(PNR_RUN) flow/report_macro_paths.tcl > $(MACRO_PATHS_REPORT:.rpt=.log) 2>&1 || { tail -20 $(MACRO_PATHS_REPORT:.rpt=.log); exit 1; }
+	@cat $(MACRO_PATHS_REPORT)
 
 clean-flow:
 	rm -rf $(BUILD)
 include eco/eco.mk
+include grade/grade.mk
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION

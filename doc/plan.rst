@@ -674,6 +674,293 @@ Against the estimate, in run 016:
      - spread of at most 8
      - 553 to 561 flops
 
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1 for the chip's 900 MHz bin (1,111 ps). It keeps release 1.1's function,
+outline, pins and pin order, M7 supply straps and clock insertion delay, so it drops into release 1.1's place and
+only the clock changes above it. The level is ``rename_unit_900``, with a layout of its own. We plan its timing from
+release 1.1's sign-off at SS (run 016, commit 60a78b2), which gives every setup endpoint with its worst slack and
+startpoint, and the five worst paths in full.
+
+Budgets
+~~~~~~~
+
+Every port budget keeps its share of the cycle. A port path therefore loses the 65 ps taken from the period less the
+cut in its outside delay, and a path between registers or register files loses all 65 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - outside delay at 850 and 900 MHz (ps)
+     - loss (ps)
+   * - ``decode_*`` and ``config_*`` inputs
+     - 470, 445
+     - 40
+   * - ``commit_*``, ``flush_*``, ``release_*``, ``dispatch_ready``, ``rst_n``, ``scan_enable``, ``scan_in``
+     - 590, 558
+     - 33
+   * - ``fill_in``
+     - 530, 501
+     - 36
+   * - ``decode_ready``
+     - 590, 558
+     - 33
+   * - ``dispatch_*``, ``config_*`` outputs, ``commit_ready``, ``scan_out``
+     - 640, 605
+     - 30
+   * - ``fill_out``
+     - 530, 501
+     - 36
+   * - register to register, register files
+     - none
+     - 65
+
+Endpoints at SS
+~~~~~~~~~~~~~~~
+
+Each of the 29,312 setup endpoints goes into one group. An endpoint whose worst path starts at an input port goes
+with that port's interface, and an output port with its own. Of the rest, paths that start at a register file's read
+data or end at its address, data or enable pins belong to the register files, and all others, clock-gate enables
+included, run register to register. The slack at 900 MHz is release 1.1's less the loss, on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst at 850 MHz (ps)
+     - loss (ps)
+     - failing at 900 MHz
+     - worst at 900 MHz (ps)
+   * - decode inputs
+     - 868
+     - +32.2
+     - 40
+     - 3
+     - -7.8
+   * - configuration inputs
+     - 29
+     - +154.1
+     - 40
+     - 0
+     - +114.1
+   * - commit inputs
+     - 24
+     - +222.0
+     - 33
+     - 0
+     - +189.0
+   * - flush inputs
+     - 24
+     - +19.3
+     - 33
+     - 1
+     - -13.7
+   * - release inputs
+     - 30
+     - +325.9
+     - 33
+     - 0
+     - +292.9
+   * - ``dispatch_ready``
+     - 247
+     - +113.0
+     - 33
+     - 0
+     - +80.0
+   * - fill inputs
+     - 605
+     - +310.8
+     - 36
+     - 0
+     - +274.8
+   * - scan and reset inputs
+     - 9,342
+     - +43.3
+     - 33
+     - 0
+     - +10.3
+   * - dispatch outputs
+     - 278
+     - +149.2
+     - 30
+     - 0
+     - +119.2
+   * - ``decode_ready``
+     - 2
+     - +168.1
+     - 33
+     - 0
+     - +135.1
+   * - configuration outputs
+     - 28
+     - +160.6
+     - 30
+     - 0
+     - +130.6
+   * - ``commit_ready``
+     - 1
+     - +314.7
+     - 30
+     - 0
+     - +284.7
+   * - fill outputs
+     - 600
+     - +438.2
+     - 36
+     - 0
+     - +402.2
+   * - scan outputs
+     - 16
+     - +218.1
+     - 30
+     - 0
+     - +188.1
+   * - register to register
+     - 14,103
+     - +66.4
+     - 65
+     - 0
+     - +1.4
+   * - register-file reads
+     - 2,267
+     - +116.8
+     - 65
+     - 0
+     - +51.8
+   * - register-file writes
+     - 848
+     - +108.7
+     - 65
+     - 0
+     - +43.7
+
+* Four endpoints fail. Three are thread 0's input queue head (``head_entry[49]``, ``[34]`` and ``[39]`` from
+  ``decode_src_index[38]``, ``decode_dst_index[11]`` and ``decode_dst_index[3]``), and the worst must gain 7.8 ps.
+  The fourth is ``u_flush_control.flush_drop_q[1]`` from ``flush_checkpoint[3]``, which must gain 13.7 ps. Release
+  1.1's worst path (+19.3 ps) is this flush input, which loses 33 ps, not 65.
+* No register-to-register endpoint lies below +65 ps. The worst is ``u_rob_rows.walk_row[1]`` from itself at +66.4 ps,
+  which keeps +1.4 ps. Fourteen endpoints lie below +85 ps and keep less than 20 ps, most of them the cap
+  controller's ``cap_update_value`` from ``taken_below`` and allocation's headroom and pool space. None of them is
+  among the five paths that the report gives in full.
+* Register-file reads keep +51.8 ps, below the 65 ps that section "Timing" asks of reads for a slower real macro.
+  Twenty-five endpoints fall short of it, and the worst read must gain 13.2 ps to keep that rule.
+* ``scan_enable`` into the test enable of two map-entry clock gates keeps +10.3 ps.
+* The report gives one path per endpoint. The 16 endpoints of input groups below +65 ps may also have register paths
+  that fail at 900 MHz. The first timing at 1,111 ps shows them.
+* At TT and FF the worst setup slacks were +181.2 and +266.7 ps. They lose at most 65 ps, which leaves at least
+  +116 and +201 ps.
+
+Where the gain comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four failing paths, from the full report. Hold delay is the sum of the hold buffers on the path at SS. An input
+path starts at the late clock arrival of the reference register (264.2 ps), which sits at sign-off's mean, and is
+captured at its register's early arrival. The last column is that register's arrival against the mean, both midway
+between early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - gain needed (ps)
+     - hold delay (ps)
+     - hold slack at FF, port and capture pin (ps)
+     - capture, early (ps)
+     - capture against the mean (ps)
+   * - ``flush_checkpoint[3]`` to ``flush_drop_q[1]``
+     - 13.7
+     - 31.7
+     - +25.5, +41.5
+     - 214.4
+     - -9.9
+   * - ``decode_src_index[38]`` to ``head_entry[49]``
+     - 7.8
+     - 245.5
+     - +39.1, +41.9
+     - 230.3
+     - +6.6
+   * - ``decode_dst_index[11]`` to ``head_entry[34]``
+     - 3.5
+     - 197.1
+     - +37.5, +39.2
+     - 230.7
+     - +7.1
+   * - ``decode_dst_index[3]`` to ``head_entry[39]``
+     - 0.3
+     - 205.5
+     - +30.2, +44.4
+     - 230.5
+     - +6.9
+
+* Hold buffers are the largest share. On ``decode_src_index[38]`` five of them (167.8 ps) stand ahead of its input
+  buffer and delay every branch, and two more (77.7 ps) follow. The port's hold-critical endpoints are the
+  ``tail_entry`` registers and its setup-critical ones ``head_entry``, and the hold delay belongs on the tail
+  branches. The D pins of the failing registers keep +39.2 to +44.4 ps of hold at FF. The flush path's single buffer
+  (31.7 ps) at ``flush_drop_q[1]`` alone covers its need, if hold at that pin (+41.5 ps at FF) stays positive
+  without it.
+* The capture clocks are no lever. The flush register is 49.8 ps earlier than the reference's late arrival, but only
+  9.9 ps of that is its place in the tree. The rest is the early and late spread of 5% OCV on the insertion delay,
+  which the grade keeps. The register lies inside the port window, and we count no useful skew as a gain on this
+  path. The decode registers are already about 7 ps after the mean.
+* Vt. SLVT is 3.0% of cells (1,962 of 64,617), against 32% allowed. The decode path's four RVT stages after its hold
+  buffers take 225 ps, and on the flush path an LVT OR4 with 17 loads takes 84.5 ps and three LVT OA gates 142 ps.
+* Sizing and placement take the register-to-register endpoints within 20 ps of failing, the register-file reads and
+  the flush OR4's fan-out.
+* No RTL change is planned, since none of these paths needs one on this data.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power and the register files' power for IR (1.271 and 2.118 mW) scale with the clock, by 900/850. The
+900 MHz figures below are that scaling before any Vt change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 at 850 MHz (run 016)
+     - 900 MHz, estimate
+   * - power at TT, workload run
+     - 34.74 mW, 18.49 mW of it register files (estimates)
+     - 36.8 mW
+   * - leakage at TT
+     - 43.4 uW, 28.5 uW of it in SLVT cells
+     - 43.4 uW
+   * - static IR drop, VDD and VSS
+     - 2.46% and 2.66% (18.6 mV on VSS)
+     - 2.6% and 2.8% (19.7 mV of 21 mV on VSS)
+
+An SLVT cell of release 1.1 leaks 14.5 nW at TT on average and an RVT cell 0.13 nW. Each point of share moved
+from RVT to SLVT therefore adds about 9 uW. Leakage stays small against the power, and the IR drop, with about
+1.3 mV left on VSS, is the tighter bound on the grid.
+
+Clock and port window
+~~~~~~~~~~~~~~~~~~~~~
+
+The mean insertion delay stays within 10 ps of release 1.1's 219.9, 165.5 and 135.4 ps at SS, TT and FF (*Rename unit
+integration notes*, section "Clock"), since the grade is a drop-in. Its 5% OCV and the spread above stay too.
+The register files had +116.8 ps on reads and +103.6 ps on writes (``make macro-paths`` on run 016's SS parasitics).
+Sign-off's own report gives +108.7 ps for the worst write endpoint.
+
+Release 1.1 misses the 30 ps port window. Its 25 configuration request registers, behind one clock gate, are
+46 to 48 ps after the mean. A late input register helps its input path, so pulling them in costs those inputs up to
+18 ps. Their input paths had +358.2 ps, which leaves about +300 ps after the 40 ps cut and a full pull-in. The
+grade either:
+
+* meets the 30 ps window by balancing that gate's branch (retapping the gates in run 012 left a fill stage 44 ps late
+  and hold at FF below its margin), or
+* changes the window in this plan, with its reason, within sign-off's port-skew bar of 58.8 ps (release 1.1:
+  53.2 ps, set by an ECO counter flop that the grade clocks like any other flop).
+
+Measured
+~~~~~~~~
+
+The grade's figures follow from its own sign-off run at 1,111 ps and are entered here: setup at SS, TT and FF,
+the failing endpoints of each group, the SLVT share, power and IR drop, the insertion delay and the port window.
+
 Names
 -----
 

@@ -40,7 +40,9 @@ proc read_libraries {} {
 # From the clock tree on, both modes are loaded. Setup is repaired in the slow corner and hold in
 # every scene. The register files have only a typical view, which stands in both corners.
 set scenes {func_slow {func SS} func_fast {func FF} shift_slow {shift SS} shift_fast {shift FF}}
-set mode_constraints {func constraints/rename_unit_func.sdc shift constraints/rename_unit_shift.sdc}
+# A speed grade gives its own functional constraints in FUNC_SDC.
+set func_constraints [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/rename_unit_func.sdc"}]
+set mode_constraints [list func $func_constraints shift constraints/rename_unit_shift.sdc]
 
 proc read_scenes {database} {
     global scenes mode_constraints stack_dir
@@ -58,8 +60,8 @@ proc read_scenes {database} {
 }
 
 proc read_constraints {} {
-    global stack_dir
-    read_sdc constraints/rename_unit_func.sdc
+    global stack_dir func_constraints
+    read_sdc $func_constraints
     source $stack_dir/setRC.tcl
 }
 
@@ -200,4 +202,10 @@ proc report_stage {stage file} {
         > [file rootname $file]_setup_paths.rpt
     report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 5 -fields {slew cap fanout} -digits 1 \
         > [file rootname $file]_hold_paths.rpt
+}
+
+# SPEED GRADE
+# A grade's own settings, read last so that they take the place of those above.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
 }

@@ -22,12 +22,11 @@ step() {
 }
 
 step function make ci-function
-step flow make ci-flow
-step equivalence make equivalence
-step early make ci-early
-step floorplan make ci-floorplan
 step eco-function make ci-eco-function
-step eco-equivalence make eco-equivalence
+step grade-flow make grade-ci-flow
+step grade-equivalence make grade-equivalence
+step grade-early make grade-ci-early
+step grade-floorplan make grade-ci-floorplan
 
 if [ -n "$failures" ]; then
   echo "failed steps:${failures}"

@@ -1,0 +1,61 @@
+include = ["signoff/rename_unit_900.limits.toml", "signoff/power_sources.toml"]
+design = "grade/design.json"
+# The timing audit of mode func traces each of the 1,936 ports before and after the constraints. It
+# ends close to the default time-out of 60 minutes, and ran past it in run 011 while other jobs
+# shared the cores.
+patience = 5
+
+[files]
+synth = "build/grade/synth/rename_unit.v"
+def = "build/grade/final/rename_unit.def"
+gds = "build/grade/final/rename_unit.gds"
+
+# The reduced stack's technology LEF, which the layout was made with, and the kit's cells.
+[platform]
+lef = ["build/flow/stack/asap7_tech_m7.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rename_unit_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rename_unit_shift.sdc"]
+
+# The kit's timing views without their power (make macro-views), since the specification gives each
+# macro's power for the IR analysis and [power] adds it.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+lib = { typical = "build/flow/macros/fakeregfile_32x46.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+lib = { typical = "build/flow/macros/fakeregfile_64x64.lib" }
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after synthesis, so the RTL ties scan_out low and leaves scan_in unread"
+
+# The configuration packets carry 16-bit register values in bits 47:0 and zeros in 62:56
+# (Rename unit interface, "Configuration port"), so these bits are never read or driven.
+[[allow]]
+what = "constant_output"
+names = ["config_resp_data[16]", "config_resp_data[17]", "config_resp_data[18]", "config_resp_data[19]", "config_resp_data[20]", "config_resp_data[21]", "config_resp_data[22]", "config_resp_data[23]", "config_resp_data[24]", "config_resp_data[25]", "config_resp_data[26]", "config_resp_data[27]", "config_resp_data[28]", "config_resp_data[29]", "config_resp_data[30]", "config_resp_data[31]", "config_resp_data[32]", "config_resp_data[33]", "config_resp_data[34]", "config_resp_data[35]", "config_resp_data[36]", "config_resp_data[37]", "config_resp_data[38]", "config_resp_data[39]", "config_resp_data[40]", "config_resp_data[41]", "config_resp_data[42]", "config_resp_data[43]", "config_resp_data[44]", "config_resp_data[45]", "config_resp_data[46]", "config_resp_data[47]", "config_resp_data[56]", "config_resp_data[57]", "config_resp_data[58]", "config_resp_data[59]", "config_resp_data[60]", "config_resp_data[61]", "config_resp_data[62]"]
+reason = "response bits 47:16 and 62:56 are zero in every packet, as the interface's configuration port specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["config_req_data[16]", "config_req_data[17]", "config_req_data[18]", "config_req_data[19]", "config_req_data[20]", "config_req_data[21]", "config_req_data[22]", "config_req_data[23]", "config_req_data[24]", "config_req_data[25]", "config_req_data[26]", "config_req_data[27]", "config_req_data[28]", "config_req_data[29]", "config_req_data[30]", "config_req_data[31]", "config_req_data[32]", "config_req_data[33]", "config_req_data[34]", "config_req_data[35]", "config_req_data[36]", "config_req_data[37]", "config_req_data[38]", "config_req_data[39]", "config_req_data[40]", "config_req_data[41]", "config_req_data[42]", "config_req_data[43]", "config_req_data[44]", "config_req_data[45]", "config_req_data[46]", "config_req_data[47]", "config_req_data[56]", "config_req_data[57]", "config_req_data[58]", "config_req_data[59]", "config_req_data[60]", "config_req_data[61]", "config_req_data[62]"]
+reason = "request bits 47:16 and 62:56 carry no field, since every register is at most 16 bits wide"
+
+
+# RELEASE 1.1 AS THE PLACE THE GRADE DROPS INTO
+# A new layout of release 1.1's function, so only what the chip sees of the block is held: ports,
+# pins, their order and the outline.
+[frozen]
+start = "build/eco/final/rename_unit.def"
+keep = ["ports", "pins", "pin_order", "outline"]

@@ -221,7 +221,7 @@ signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS) signoff/power_sources.to
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k eco-checks eco-equivalence-final || status=1; \
 	signoff run signoff/$(TOP)_900.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) -k grade-checks grade-dropin grade-equivalence-final || status=1; exit $$status
+	$(MAKE) -k grade-checks grade-dropin-checks grade-dropin-cases grade-equivalence-final || status=1; exit $$status
 
 # REGISTER-FILE PATHS
 # Clock arrival at each register file against the flops' mean, and its worst read and write paths,

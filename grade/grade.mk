@@ -105,3 +105,5 @@ grade-ci-floorplan: $(GRADE_PLACED_DB)
 	$(GRADE_ENV) INPUT_DB=$(GRADE_PLACED_DB) $(PNR_RUN) scripts/check_vt_share.tcl > $(GRADE)/check_vt_share.log 2>&1 \
 	    || { grep FAIL $(GRADE)/check_vt_share.log; exit 1; }
 	@grep "PASS\|^cells" $(GRADE)/check_vt_share.log
+
+include grade/dropin.mk

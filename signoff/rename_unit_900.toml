@@ -59,3 +59,42 @@ reason = "request bits 47:16 and 62:56 carry no field, since every register is a
 [frozen]
 start = "build/eco/final/rename_unit.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# PROJECT CHECKS ON BAD INPUTS
+# Each fault damages one file of the grade in sign-off's copy of the build, and the project's check
+# of the grade must reject it.
+
+[[fault]]
+name = "grade_utilization_heavy"
+build = "cp tests/cases/utilization_plain_flops.def build/grade/floorplan/floorplan.def"
+command = "make check-utilization CHECKS_FLOW=build/grade CHECKS=build/grade/checks"
+says = "FAIL utilization 60.00%"
+needs = ["build/grade/floorplan/floorplan.def"]
+
+[[fault]]
+name = "grade_vt_slvt_heavy"
+build = "cp tests/cases/vt_slvt_heavy.v build/grade/final/rename_unit.v"
+command = "make check-vt-mix CHECKS_FLOW=build/grade CHECKS=build/grade/checks"
+says = "FAIL SLVT takes 66.7%"
+needs = ["build/grade/final/rename_unit.v"]
+
+[[fault]]
+name = "grade_chain_break"
+build = "make plant-layout-fault FAULT=chain_break FAULT_DB=build/grade/detail_route/detail_route.odb"
+command = "make grade-check-floorplan"
+says = "breaks after"
+needs = ["build/grade/detail_route/detail_route.odb", "build/grade/scan_swap/scan_swap.odb"]
+
+[[fault]]
+name = "grade_scan_shift_break"
+build = "make plant-layout-fault FAULT=chain_break FAULT_DB=build/grade/detail_route/detail_route.odb"
+command = "make check-scan-shift CHECKS=build/grade/checks SCAN_DB=build/grade/detail_route/detail_route.odb SCAN_REPORT=build/grade/scan_stitch/scan_chains.rpt"
+says = "BROKEN no delay up to"
+needs = ["build/grade/detail_route/detail_route.odb", "build/grade/scan_stitch/scan_chains.rpt"]
+
+[[fault]]
+name = "grade_strap_shifted"
+build = "python3 tests/cases/make_strap_shift.py --def build/grade/final/rename_unit.def --net VDD --layer M7 --shift 0.576 --out build/grade/final/strap_shifted.def && mv build/grade/final/strap_shifted.def build/grade/final/rename_unit.def"
+command = "make grade-check-straps"
+says = "2 shapes differ"
+needs = ["build/grade/final/rename_unit.def", "build/eco/final/rename_unit.def"]

@@ -310,6 +310,62 @@ lines 857 of 857 and branches 263 of 263.
      - ``+test=caps``: a read at edge 150 of a 300-edge epoch returns the previous epoch; ``+test=config`` reads
        every address
 
+Release 1.2 review
+------------------
+
+The plan of the 900 MHz grade (*Rename unit plan*, "Release 1.2") was read, before any layout was made, by a reader
+who had not written it, against the requirements, the locked limits of the grade and the released project. The
+reading worked the budgets, the build of the sources, the pending list and CI through the plan, and found six faults,
+each fixed in the plan before the grade's flow was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Folding release 1.1 into ``rtl/`` and ``tb/`` and deriving release 1.0 by a reverse patch lets a later change
+       of the grade to a file that the patch does not touch land silently in both released copies, which would then
+       sign off layouts that were never released.
+     - high
+     - No fold. ``rtl/`` and ``tb/`` stay release 1.0's, make applies the release 1.1 patch to a copy, and the grade
+       builds from that copy with constraints and settings of its own.
+     - The release record gives the final DEFs of releases 1.0 and 1.1, rebuilt by make, with the same SHA-256 as
+       run 016's
+   * - G2
+     - The budget was first put mostly at the ports. Register-to-register paths lose the whole 65 ps of the shorter
+       period, port paths only 30 to 40 ps.
+     - high
+     - The plan derives the loss and the gain needed by group of endpoints from release 1.1's SS sign-off.
+     - Plan, "Release 1.2"; sign-off at 1,111 ps (run 017 and the release run)
+   * - G3
+     - Pulling the 25 late configuration request registers into the 30 ps port window costs their inputs up to
+       18 ps, on top of the budget cut of 40 ps.
+     - medium
+     - Meet the window, or change it in the plan with the reason, within sign-off's port-skew bar.
+     - ``make macro-paths`` and sign-off's ``clocks`` check on the grade
+   * - G4
+     - A copy of the locked pending list beside ``signoff/pending`` stops every sign-off run.
+     - medium
+     - The locked list is not copied; open items stay in ``signoff/pending``.
+     - Sign-off's ``lock`` check, in CI and in every sign-off run of the grade
+   * - G5
+     - A tree with another insertion delay is no drop-in. The top's tree is balanced to release 1.1's, so a change
+       becomes skew on every boundary path of all 64 copies.
+     - high
+     - The mean insertion delay at the flops stays within 10 ps of release 1.1's at SS, TT and FF.
+     - ``make grade-check-insertion`` on the grade's sign-off parasitics, and ``make grade-dropin-cases``
+   * - G6
+     - Three function checks, two of them on the same sources, and the grade's flow run CI well past 20 minutes.
+     - low
+     - One function check for each distinct set of sources, and the grade's flow through global placement in place
+       of release 1.0's, which ``make signoff`` still runs.
+     - CI time, in the README
+
 Risks
 -----
 

@@ -18,6 +18,38 @@ set report [open $::env(REPORT) w]
 puts $report [format "corner %s, flops %d, mean clock arrival %.1f ps (min %.1f, max %.1f)" $::env(CORNER) \
     [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 
+# GATED BRANCHES
+# Flops behind a clock gate against the others, each gate's branch followed through its buffers.
+set gated {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set nets [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set master [get_property $cell ref_name]
+            if {[string match SDFH* $master]} {
+                dict set gated [get_full_name $load] 1
+            } elseif {[string match BUF* $master] || [string match INV* $master]} {
+                lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+}
+set gated_times {}
+set free_times {}
+foreach pin $flop_pins time $times {
+    if {[dict exists $gated [get_full_name $pin]]} { lappend gated_times $time } else { lappend free_times $time }
+}
+foreach {group group_times} [list "gated flops" $gated_times "ungated flops" $free_times] {
+    if {![llength $group_times]} { error "no $group" }
+    puts $report [format "%s %d, clock from %+.1f to %+.1f ps of the mean, their own mean %+.1f ps" $group \
+        [llength $group_times] [expr {[tcl::mathfunc::min {*}$group_times] - $mean}] \
+        [expr {[tcl::mathfunc::max {*}$group_times] - $mean}] \
+        [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times] - $mean}]]
+}
+
 # PORT REGISTERS
 # Registers that a functional port reaches or that reach one, which the plan holds within 30 ps of
 # the mean. The clock and the scan ports are left out, since scan_enable reaches every flop.

@@ -14,6 +14,21 @@ rename_unit,setup_slack_ns,0.019766
 rename_unit,synth_cells,51158
 rename_unit,timed_endpoints,48993
 rename_unit,wire_length_um,641539
+rename_unit_900,bench_rename_latency_cycles,2
+rename_unit_900,bench_restore_latency_cycles,3
+rename_unit_900,bench_uops_per_cycle,4
+rename_unit_900,cell_area_um2,8962.78
+rename_unit_900,core_area_um2,19849.9
+rename_unit_900,die_area_um2,21164.5
+rename_unit_900,excepted_endpoints,0
+rename_unit_900,exceptions,1
+rename_unit_900,hold_slack_ns,0.006683
+rename_unit_900,period_ns,1.111
+rename_unit_900,power_mw,36.8261
+rename_unit_900,setup_slack_ns,0.046892
+rename_unit_900,synth_cells,52621
+rename_unit_900,timed_endpoints,49313
+rename_unit_900,wire_length_um,624446
 rename_unit_eco,bench_rename_latency_cycles,2
 rename_unit_eco,bench_restore_latency_cycles,3
 rename_unit_eco,bench_uops_per_cycle,4

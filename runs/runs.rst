@@ -16,7 +16,8 @@ electrical checks only. Run 013, the release run, rebuilt the design from an emp
 Runs 014 to 016 are the ECO of release 1.1 on release 1.0's routed database (run 016 rebuilt both releases from an
 empty build folder in a fresh clone): overflow counts the gcell edges that
 the incremental global route's congestion report lists, run 014's timing is the route stage's own and runs 015 and 016 give
-sign-off's.
+sign-off's. Run 017 is the first layout of the 900 MHz grade (release 1.2), made by the
+flow from synthesis in the working build folder, with sign-off's figures at 1,111 ps.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +176,15 @@ sign-off's.
      - 2
      - 0
      - 10,794 (54%)
+   * - 017
+     - d712ba4
+     - 900 MHz grade, routed; SIGNOFF PASS at 1,111 ps
+     - +46.9
+     - 0
+     - +6.7
+     - 27
+     - 0
+     - 10,755 (54%)
 
 Records of the runs that decided something:
 
@@ -192,3 +202,4 @@ Records of the runs that decided something:
 * *Run 014: first ECO of release 1.1, cones copied down to equal nets*
 * *Run 015: the rectified patch*
 * *Run 016: release 1.1*
+* *Run 017: the 900 MHz grade, first layout*

@@ -958,8 +958,51 @@ grade either:
 Measured
 ~~~~~~~~
 
-The grade's figures follow from its own sign-off run at 1,111 ps and are entered here: setup at SS, TT and FF,
-the failing endpoints of each group, the SLVT share, power and IR drop, the insertion delay and the port window.
+The grade's first layout (run 017, commit d712ba4) closed at 1,111 ps with release 1.0's stage scripts and only the
+grade's constraints, and no RTL change. Synthesis and repair against the faster clock worked the port paths that
+release 1.1 had met without being pressed: the flush path lost its hold buffer and its OR4 (now an SLVT NOR2 and
+AND3), the tree came out tighter, and 4,885 hold buffers were placed against 5,768. No endpoint fails in any group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - run 017, sign-off
+   * - setup at SS, TT, FF
+     - not negative
+     - +46.9, +186.1, +253.0 ps
+   * - worst register to register
+     - +1.4 ps on release 1.1's layout
+     - +46.9 ps (``u_rob_rows.walk_row[1]``)
+   * - worst flush input, decode input
+     - -13.7, -7.8 ps on release 1.1's layout
+     - +50.6 ps (``flush_checkpoint[0]``), +59.3 ps (``decode_dst_index[6]``)
+   * - register-file reads, writes (``make macro-paths``)
+     - +65 ps for reads
+     - +88.0, +76.9 ps (estimates)
+   * - hold at SS, TT, FF
+     - not negative
+     - +25.6, +17.4, +6.7 ps
+   * - SLVT share
+     - at most 32%
+     - 4.4% (2,837 of 64,458 cells)
+   * - leakage, power at TT
+     - 36.8 mW before any Vt change
+     - 56.3 uW (+12.9 uW), 36.83 mW
+   * - static IR drop, VDD and VSS
+     - about 2.8% on VSS
+     - 2.64% and 2.85%
+   * - mean insertion at SS, TT, FF
+     - within 10 ps of 219.9, 165.5, 135.4 ps
+     - 217.8, 164.9, 135.4 ps
+   * - port registers against the flops' mean at SS
+     - within 30 ps
+     - -16.1 to +28.2 ps; sign-off's port skew 28.8 ps (bar 55.6 ps)
+
+The window is met, so it stays at 30 ps. The configuration request registers came within it without a retap: the
+grade's tree balances gated and ungated flops to -0.3 and +1.7 ps of the flops' mean (release 1.1: -1.1 and +6.4 ps),
+and the tree builder's skew bound of 30 ps is the only useful skew the tree takes.
 
 Names
 -----

@@ -111,8 +111,8 @@ boundary check reads with ``HANDOFF_SIGNOFF_REPORT``, as above for release 1.0.
 
 The logs of the read-back checks stand in ``build/handoff/check/``. ``make handoff-cases`` feeds each check a view with
 one fault in it (a removed layer, a pin off its edge, a fill bit moved along its edge, a renamed Liberty pin, a
-missing net in the SPEF or in the model's parasitics, and a port delay changed by 20 ps in a stand-alone SDC of each
-mode) and passes only when every one is rejected.
+missing net in the SPEF or in the model's parasitics, a port delay changed by 20 ps in a stand-alone SDC of each
+mode, and a model whose setup checks at one west input are 8 ps short) and passes only when every one is rejected.
 
 Notes on the views:
 
@@ -122,19 +122,50 @@ Notes on the views:
   delay (about 25 ps) to every arc. The top level's own drivers take its place.
 * The models hold the block's delays without OCV. The top level applies its own derate to the ``rename_unit`` cell as
   to any other cell, 5% as in the block; without it the output slacks are 19 to 22 ps off.
-* The models are mostly pessimistic at the inputs. Port by port at SS on release 1.1's layout, the model's setup
-  slack at the west inputs lay from 17.2 ps below to 5.8 ps above the flat netlist's, with a median of 2.7 ps below.
-  At the worst port of each group of ports the two came within 6.4 ps. The top level therefore sees up to 17 ps less
-  slack at some inputs than the block has, and at most 6 ps more.
+* The models' setup and hold checks are written with the inputs of each gate timed one at a time, as the sign-off
+  timer times them. The layout tool otherwise lets the inputs of a gate that carry one signal switch together, and
+  release 1.1's first models then lay up to 17.2 ps below the flat netlist's setup slack and 20.9 ps below its hold
+  slack at the west inputs (SS).
+* The layout tool's model writer leaves out paths through an arc between two outputs of one cell, such as a full
+  adder's carry to its sum, which made some checks optimistic. ``flow/handoff_timing.tcl`` therefore times every
+  check again in the same session and shifts a table that differs from the timer by more than 0.5 ps. On release
+  1.1 this moved 8 of the 3,728 check tables at SS (by 5.1 to 10.6 ps), 9 at TT and 1 at FF, all at decode inputs.
+* Port by port, the model's slack then lies within 2.7 ps of the flat netlist's at every port of release 1.1, at
+  each corner, and also with the grade's constraints at 1,111 ps on the same layout. What remains is a steady offset
+  of opposite sign at inputs and outputs, as if the model's clock came 1 to 3 ps late. At ``decode_src_index[34]`` it
+  is the clock pin, which the check drives through a lumped load where the flat netlist has the extracted net:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - corner
+       - setup, inputs
+       - setup, outputs
+       - hold, inputs
+       - hold, outputs
+     * - SS
+       - +1.0 to +1.7 ps
+       - -2.7 to -2.1 ps
+       - -2.2 to -1.7 ps
+       - +1.0 to +1.6 ps
+     * - TT
+       - +1.2 to +1.8 ps
+       - -2.7 to -2.1 ps
+       - -2.2 to -1.8 ps
+       - +1.4 to +1.8 ps
+     * - FF
+       - +1.2 to +1.8 ps
+       - -2.7 to -2.0 ps
+       - -2.2 to -1.8 ps
+       - +1.3 to +1.8 ps
 * The stand-alone constraints give the top level every port's budget as a plain delay, counted from the clock at the
   block's ``clk`` pin. Each delay is the specification's outside delay plus the block's mean clock arrival at its
   registers in that corner, late arrival for maximum delays and early arrival for minimum ones, read from the routed
   netlist with derates and input drivers in place, in the timer that reads them back, so that they count from the
   register that the signed constraints count from. They need no file from the project or the sign-off command.
-  ``check/boundary_SS.log`` and its twins compare, for each group of ports, the model's worst setup and hold slack
-  under these constraints with the flat netlist under the signed constraints and with the sign-off run's report.
-  They fail where the model shows more than 6 ps above the block's figure, which would hide a miss at the top level,
-  or more than 12 ps below it, twice the largest group difference measured.
+  ``check/boundary_SS.log`` and its twins compare the model's setup and hold slack under these constraints, at each
+  port and for each group of ports, with the flat netlist under the signed constraints, and each group's with the
+  sign-off run's report. They fail where the two differ by more than 6 ps either way at any port.
 * The SPEF is extracted by OpenROAD from the final DEF with the kit's rules and via resistances, as the sign-off
   command extracts, and equals the sign-off run's parasitics.
 * Only mode ``func`` is modelled. Shift paths are timed at ``core_clk`` in that mode too, because ``scan_enable`` is

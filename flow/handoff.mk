@@ -30,7 +30,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF)/layers.rpt $(HANDOFF_CHECKS) $(HANDOFF)/man
 	@cat $(HANDOFF)/layers.rpt
 	@grep -h "^PASS\|^func at\|^pins on\|^fill bus" $(HANDOFF_CHECKS)
 	@for log in $(foreach check,boundary shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/check/$(check)_$(corner).log)); do \
-	    echo "$$log, slack in ps"; grep "^group \|^west_\|^east_\|^fill_" $$log; done
+	    echo "$$log, slack in ps"; grep "^group \|^west_\|^east_\|^fill_\|^ports " $$log; done
 	@cat $(addprefix $(HANDOFF)/clock_,$(addsuffix .rpt,$(HANDOFF_CORNERS))) | grep "^corner\|^flops\|^macros"
 
 # COPIES
@@ -78,7 +78,7 @@ $(HANDOFF_MODEL_SDC): constraints/rename_unit_func.sdc constraints/environment.s
 	@grep -q '^source $(@D)/environment.sdc' $@
 
 $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/clock_%.rpt: $(HANDOFF)/spef/$(TOP)_%.spef \
-        $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(SDC_FILES) flow/handoff_timing.tcl flow/settings.tcl $(STACK_FILES)
+        $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(SDC_FILES) flow/handoff_timing.tcl flow/settings.tcl $(PNR_HOOKS) $(STACK_FILES)
 	@mkdir -p $(HANDOFF)/log
 	CORNER=$* INPUT_DB=$(HANDOFF_DB) SPEF=$< MODEL_SDC=$(HANDOFF_MODEL_SDC) \
 	    $(HANDOFF_RUN) $(PNR_RUN) flow/handoff_timing.tcl \
@@ -121,8 +121,9 @@ $(HANDOFF)/check/timing_%.log: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/spef/$(TOP
 	    sta -no_init -exit flow/handoff_check_timing.tcl > $@.new 2>&1 || { grep FAIL $@.new || tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
-# The model with the stand-alone constraints must give the port groups' slack of the flat timing
-# above, which the timing log holds, and of a whole sign-off run where one was made of this layout.
+# The model with the stand-alone constraints must give each port's slack and the port groups' slack
+# of the flat timing above, which the timing log holds, and the groups' slack of a whole sign-off
+# run where one was made of this layout.
 HANDOFF_BOUNDARY_CHECK = SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) SIGNOFF_DEF=$(HANDOFF_DEF) \
     SIGNOFF_DEF_HASH=$$(sha256sum < $(HANDOFF_DEF) | cut -d' ' -f1) $(HANDOFF_RUN) sta -no_init -exit flow/handoff_check_boundary.tcl
 $(HANDOFF)/check/boundary_%.log: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/sdc/$(TOP)_func_%.sdc $(HANDOFF)/check/timing_%.log \
@@ -190,6 +191,15 @@ handoff-cases: $(HANDOFF)/lef/$(TOP).lef $(HANDOFF)/lib/$(TOP)_FF.lib $(HANDOFF)
 	! cmp -s $(HANDOFF)/sdc/$(TOP)_func_FF.sdc $(HANDOFF_CASES)/delay_changed.sdc
 	$(call handoff_rejects,delay_changed,FAIL fill_in setup slack,\
 	    CORNER=FF MODEL=$(HANDOFF)/lib/$(TOP)_FF.lib STANDALONE_SDC=$(HANDOFF_CASES)/delay_changed.sdc \
+	    FLAT_LOG=$(HANDOFF)/check/timing_FF.log LIBRARIES=$(HANDOFF)/lib/$(TOP)_FF.libraries \
+	    NETLIST=$(HANDOFF)/netlist/$(TOP).v WRAPPER=$(HANDOFF_CASES)/boundary.v $(HANDOFF_BOUNDARY_CHECK))
+	awk '/pin\("decode_dst_fp\[1\]"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
+	    setup && /"/ { split($$0, part, "\""); count = split(part[2], value, ","); row = value[1] - 8; \
+	        for (i = 2; i <= count; i++) row = row "," value[i] - 8; $$0 = part[1] "\"" row "\"" part[3] } \
+	    setup && /^      }$$/ { pin = 0; setup = 0 } { print }' $(HANDOFF)/lib/$(TOP)_FF.lib > $(HANDOFF_CASES)/port_optimistic.lib
+	! cmp -s $(HANDOFF)/lib/$(TOP)_FF.lib $(HANDOFF_CASES)/port_optimistic.lib
+	$(call handoff_rejects,port_optimistic,FAIL port decode_dst_fp.1. setup slack,\
+	    CORNER=FF MODEL=$(HANDOFF_CASES)/port_optimistic.lib STANDALONE_SDC=$(HANDOFF)/sdc/$(TOP)_func_FF.sdc \
 	    FLAT_LOG=$(HANDOFF)/check/timing_FF.log LIBRARIES=$(HANDOFF)/lib/$(TOP)_FF.libraries \
 	    NETLIST=$(HANDOFF)/netlist/$(TOP).v WRAPPER=$(HANDOFF_CASES)/boundary.v $(HANDOFF_BOUNDARY_CHECK))
 	awk '/^set_output_delay .* -max / { $$5 += 20 } { print }' $(HANDOFF)/sdc/$(TOP)_shift_FF.sdc \

@@ -99,3 +99,57 @@ proc boundary_compare {name slacks references bound} {
     }
     return $faults
 }
+
+# Setup and hold slack in ps of each port but the clock, as {port {setup SLACK hold SLACK}}, with
+# "none" where no path is timed.
+proc boundary_port_slacks {} {
+    set slacks {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name eq "clk"} continue
+        foreach {side check} {max setup min hold} {
+            set slack [get_property $port slack_$side]
+            dict set slacks $name $check [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : "none"}]
+        }
+    }
+    return $slacks
+}
+
+# Prints, for each group and check, the range of the ports' differences from the reference, and
+# returns the faults: a port that one side times and the other does not, or a difference beyond
+# the bound, given as for boundary_compare.
+proc boundary_compare_ports {name slacks reference figures bound} {
+    lassign [concat $bound $bound] above below
+    set members [boundary_members]
+    set faults {}
+    foreach port [dict keys $members] {
+        if {![dict exists $slacks $port]} { lappend faults "port $port has no figures on the $name" }
+        if {![dict exists $figures $port]} { lappend faults "port $port has no figures on the $reference" }
+    }
+    if {[llength $faults]} { return $faults }
+    set ranges {}
+    dict for {port group} $members {
+        foreach check {setup hold} {
+            set slack [boundary_ps [dict get $slacks $port $check]]
+            set figure [boundary_ps [dict get $figures $port $check]]
+            if {$slack eq "none" || $figure eq "none"} {
+                if {$slack ne $figure} { lappend faults "port $port $check is timed in only one of $name and $reference" }
+                continue
+            }
+            set diff [expr {$slack - $figure}]
+            dict lappend ranges "$group $check" [list $diff $port]
+            set limit [expr {$diff > 0 ? $above : $below}]
+            if {abs($diff) > $limit} {
+                lappend faults [format "port %s %s slack %.1f ps on the %s against %.1f ps %s, %.1f ps apart (bound %.1f ps)" \
+                    $port $check $slack $name $figure $reference $diff $limit]
+            }
+        }
+    }
+    puts [format "%-5s %-9s %-6s %5s   %s" ports group check count "lowest and highest $name minus $reference, ps"]
+    dict for {key diffs} $ranges {
+        set ranked [lsort -real -index 0 $diffs]
+        puts [format "%-5s %-9s %-6s %5d %6.1f %-22s %6.1f %s" ports {*}$key [llength $ranked] \
+            {*}[lindex $ranked 0] {*}[lindex $ranked end]]
+    }
+    return $faults
+}

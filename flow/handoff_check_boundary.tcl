@@ -5,27 +5,31 @@ source flow/handoff_boundary.tcl
 # BOUNDS
 # The stand-alone constraints are written in the timer that reads them back, so they count from the
 # register that the signed ones count from, and what parts the model from the block's own figures
-# is the model's own error. Port by port on the release 1.1 layout at SS, the model's setup slack
-# at the west inputs lay from 17.2 ps below to 5.8 ps above the flat netlist's, with a median of
-# 2.7 ps below, and the worst port of a group came within 6.4 ps. A model that shows more slack than
-# the block has would hide a miss at the top level, so that side keeps the tight bound, and the
-# pessimistic side gets twice the group figure.
-set bound {6.0 12.0}                   ;# ps, model above and below the block's figure
+# is the model's own error. It is held port by port, since a group's worst port can hide a model
+# that shows more slack than the block has at another port, which would hide a miss at the top
+# level. On release 1.1's layout the model came within 2.6 ps of the flat netlist at every port
+# and corner.
+set bound 6.0                          ;# ps, model above or below the block's figure
 
 # BLOCK'S OWN FIGURES
 # Flat timing of the routed netlist with this corner's parasitics and the project's constraints,
 # from the log of the parasitics check.
 set flat {}
+set flat_ports {}
 set log [open $::env(FLAT_LOG)]
 foreach line [split [read $log] \n] {
     if {[regexp {^boundary (\S+) setup (\S+) hold (\S+)$} $line -> group setup hold]} {
         dict set flat $group [dict create setup $setup hold $hold]
+    }
+    if {[regexp {^port (\S+) setup (\S+) hold (\S+)$} $line -> port setup hold]} {
+        dict set flat_ports $port [dict create setup $setup hold $hold]
     }
 }
 close $log
 if {[dict size $flat] != [dict size $boundary_groups]} {
     error "$::env(FLAT_LOG) holds [dict size $flat] port groups' figures, not [dict size $boundary_groups]"
 }
+if {![dict size $flat_ports]} { error "$::env(FLAT_LOG) holds no port's figures" }
 
 # WRAPPER
 # The model is timed as the one instance in a top level with the block's own ports.
@@ -59,6 +63,7 @@ link_design ${top}_boundary
 set ::clock_tree_built 1
 read_sdc $::env(STANDALONE_SDC)
 set model [boundary_slacks]
+set model_ports [boundary_port_slacks]
 
 # SIGN-OFF FIGURES
 # A whole sign-off run of this layout gives the worst slack into output ports and the worst slack
@@ -90,9 +95,10 @@ if {![file exists $report_file]} {
 
 # COMPARISON
 set faults [boundary_compare model $model [list flat $flat sign-off $signoff] $bound]
+lappend faults {*}[boundary_compare_ports model $model_ports flat $flat_ports $bound]
 foreach fault $faults { puts "FAIL $fault" }
 if {[llength $faults]} {
     puts "FAIL boundary timing of $top at $corner"
     exit 1
 }
-puts "PASS boundary timing of $top at $corner: the model with the stand-alone constraints lies at most [lindex $bound 0] ps above and [lindex $bound 1] ps below the block's own figures"
+puts "PASS boundary timing of $top at $corner: the model with the stand-alone constraints lies within $bound ps of the block's own figures at every port"

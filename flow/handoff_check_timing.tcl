@@ -124,4 +124,7 @@ source flow/handoff_boundary.tcl
 dict for {group slacks} [boundary_slacks] {
     puts "boundary $group setup [boundary_ps [dict get $slacks setup]] hold [boundary_ps [dict get $slacks hold]]"
 }
+dict for {port slacks} [boundary_port_slacks] {
+    puts "port $port setup [boundary_ps [dict get $slacks setup]] hold [boundary_ps [dict get $slacks hold]]"
+}
 finish

@@ -42,7 +42,11 @@ set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 
 # TIMING MODEL
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/lib/${top}_$corner.lib
+# The model must agree with the sign-off timer, which times the inputs of a gate one at a time.
+source $::env(PNR_HOOKS)
+time_inputs_one_by_one
+set model_file $views/lib/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $model_file
 
 # CLOCK ARRIVAL
 # Register clock pins, midway between early and late arrival, by kind of sink.
@@ -68,3 +72,100 @@ close $report
 report_clock_skew -digits 1 -clocks core_clk >> $views/clock_$corner.rpt
 report_worst_slack -max -digits 1 >> $views/clock_$corner.rpt
 report_worst_slack -min -digits 1 >> $views/clock_$corner.rpt
+
+# PORT CHECKS
+# The layout tool's model writer leaves out paths through an arc between two outputs of one cell
+# (a full adder's carry to its sum), which left checks at some inputs up to 11 ps short of the
+# timer's. Each check is timed here as the model's first table entry stands: no slew at the ports,
+# and no uncertainty, which the model leaves to the top level. A table that differs from the timer
+# by more than 0.5 ps is shifted by the difference.
+set clocks [all_clocks]
+if {[llength $clocks] != 1} { error "$::env(MODEL_SDC) defines [llength $clocks] clocks, not one" }
+set period [get_property $clocks period]
+set_clock_uncertainty 0 $clocks
+foreach port [get_ports * -filter "direction == input"] {
+    foreach edge {rise fall} {
+        if {[get_property $port slew_max_$edge] != 0.0} {
+            error "input [get_full_name $port] has a slew at $corner, which the model's first entries leave out"
+        }
+    }
+}
+
+# First entry of each check table, and the line where its values start
+set source [open $model_file]
+set model_lines [split [read $source] \n]
+close $source
+set zero_templates {scalar}
+set clock_pins {}
+set related_pins {}
+set pin ""
+set check ""
+set tables {}
+for {set index 0} {$index < [llength $model_lines]} {incr index} {
+    set line [lindex $model_lines $index]
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+        set first_indices {}
+        for {set next [expr {$index + 1}]} {![string match *\}* [lindex $model_lines $next]]} {incr next} {
+            if {[regexp {index_\d\("([^,"]+)} [lindex $model_lines $next] -> value]} { lappend first_indices $value }
+        }
+        if {[llength $first_indices] && [tcl::mathfunc::max {*}[lmap value $first_indices { expr {abs($value)} }]] == 0} {
+            lappend zero_templates $template
+        }
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set check ""
+    } elseif {[regexp {^\s*clock : true;} $line]} {
+        dict set clock_pins $pin 1
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+        dict set related_pins $related 1
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+        set check [expr {$type in {setup_rising hold_rising} ? [lindex [split $type _] 0] : ""}]
+    } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
+        if {$template ni $zero_templates} { error "$model_file: the $check table of $pin starts at a slew other than 0 ($template)" }
+        if {![regexp {values\("([^,"]+)} [lindex $model_lines $index+1] -> first]} {
+            error "$model_file: no values after line [expr {$index + 1}]"
+        }
+        dict set tables [list $pin $check $edge] [list [expr {$index + 1}] $first]
+    }
+}
+if {![dict size $tables]} { error "$model_file holds no setup or hold table" }
+
+proc shift_row {line offset} {
+    if {![regexp {^(.*?")([^"]*)(".*)$} $line -> head values tail]} { return $line }
+    set shifted [lmap value [split $values ,] { format %.2f [expr {$value + $offset}] }]
+    return $head[join $shifted ,]$tail
+}
+
+# Timer against model
+# An input that also reaches an output takes the slack of that path too, so it is left as written.
+set shifts 0
+dict for {key table} $tables {
+    lassign $key pin check edge
+    lassign $table start first
+    if {[dict exists $related_pins $pin] && ![dict exists $clock_pins $pin]} {
+        puts "model check $pin $check $edge: not timed again, since the input also reaches an output"
+        continue
+    }
+    set port [get_ports $pin]
+    if {$check eq "setup"} {
+        set slack [get_property $port slack_max_$edge]
+        set timer [expr {$period - [get_property $port arrival_max_$edge] - $slack}]
+    } else {
+        set slack [get_property $port slack_min_$edge]
+        set timer [expr {[get_property $port arrival_min_$edge] - $slack}]
+    }
+    if {abs($slack) > 1e6} { error "$pin has a $check table for a $edge edge that the timer does not time" }
+    set offset [expr {$timer - $first}]
+    if {abs($offset) <= 0.5} continue
+    puts [format "model check %s %s %s: first entry %.2f ps, timer %.2f ps, table shifted by %.2f ps" $pin $check $edge $first $timer $offset]
+    for {set index $start} {1} {incr index} {
+        set line [lindex $model_lines $index]
+        lset model_lines $index [shift_row $line $offset]
+        if {[string match *)* $line]} break
+    }
+    incr shifts
+}
+puts "port checks at $corner: [dict size $tables] tables, $shifts shifted"
+set output [open $model_file.new w]
+puts -nonewline $output [join $model_lines \n]
+close $output
+file rename -force $model_file.new $model_file

@@ -112,10 +112,13 @@ power figures.
   count on top of the specification's figure. Paths through the register files keep +116.7 ps (reads) and
   +103.6 ps (writes) at SS in release 1.0, above the 65 ps that a slower real macro would need (*Design review*,
   risks); the ECO added no path to a register file.
-- The block's Liberty models are mostly pessimistic at the inputs: port by port at SS on release 1.1's layout the
-  model's setup slack at the west inputs lay from 17.2 ps below to 5.8 ps above the flat netlist's. The hand-off's
-  boundary check was bounded at 6 ps either way and failed on release 1.1 (6.4 ps below at the west inputs); it now
-  allows 6 ps above and 12 ps below (*Rename unit integration notes*, "Views").
+- The Liberty models handed over in run 016 are mostly pessimistic at the inputs: port by port at SS on release
+  1.1's layout their setup slack at the west inputs lay from 17.2 ps below to 5.8 ps above the flat netlist's, and
+  their hold slack up to 20.9 ps below. The layout tool had timed the inputs of a gate that carry one signal as
+  switching together, and its model writer leaves out paths through a full adder's carry to its sum. The hand-off
+  scripts now correct both, and models rebuilt from release 1.1's layout lie within 2.7 ps of the flat netlist at
+  every port and corner. The boundary check holds every port to 6 ps either way (*Rename unit integration notes*,
+  "Views").
 - The kit has no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and extracts no device. The
   register files have no layout and are checked as their LEF pins.
 - Global routing of release 1.0 left 136 tracks of overflow beside free tracks; detailed routing ended with no

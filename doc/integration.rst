@@ -2,10 +2,58 @@ Rename unit integration notes
 =============================
 
 The rename unit is one hardened block, ``rename_unit``, placed once per core. It is built on ASAP7 with the metal
-stack cut to M7 and runs at 850 MHz (1,176 ps). Decode and configuration enter on the west edge, dispatch leaves and
+stack cut to M7. Release 1.2 runs at 900 MHz (1,111 ps), and releases 1.0 and 1.1 at 850 MHz (1,176 ps). Decode and configuration enter on the west edge, dispatch leaves and
 commit, flush and releases enter on the east edge, and the 600-bit L2-to-L1 fill bus passes through from north to
 south. The ports are specified in *Rename unit
 interface*, and the structure in *Rename unit plan*.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 900 MHz grade of release 1.1, for the chip's faster bin. It has release 1.1's function and a
+layout of its own, made to drop into release 1.1's place, so that only the clock changes above it:
+
+* Outline, pins, pin layers and pin order are release 1.1's. Sign-off's ``frozen`` check holds ports, pins, pin
+  order and outline against release 1.1's final DEF, and ``make handoff`` compares the abstract's pins with release
+  1.1's.
+* The M7 supply straps, where the package's redistribution layer lands, are release 1.1's shape for shape (``make
+  grade-check-straps``: all 50 shapes of ``VDD`` and ``VSS``). The grid below them is made by the same script in the
+  same outline.
+* The mean clock insertion at the flops is within 10 ps of release 1.1's at every corner, so the top's tree needs no
+  change (``make grade-check-insertion``, on the sign-off parasitics of run 017):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - corner
+       - release 1.2, mean (min to max)
+       - release 1.1, mean
+       - difference
+     * - SS
+       - 217.8 ps (199.0 to 246.6)
+       - 219.9 ps
+       - -2.1 ps
+     * - TT
+       - 164.9 ps (152.9 to 185.2)
+       - 165.5 ps
+       - -0.6 ps
+     * - FF
+       - 135.4 ps (123.3 to 152.5)
+       - 135.4 ps
+       - 0.0 ps
+
+* The clock is ``core_clk`` at 1,111 ps in mode ``func``, with the constraints of
+  ``constraints/rename_unit_900_func.sdc``. Every port budget keeps its share of the cycle (see Port budgets), and
+  mode ``shift`` is unchanged.
+* Power at TT on the workload rises from 34.74 to 36.83 mW, with the register files at the specification's figures
+  scaled to the clock (1.271 and 2.118 mW). The static IR drop is 2.64% on VDD and 2.85% on VSS (run 017).
+* The scan chains keep their ports and hold 557 or 558 flops each, so a load takes 558 shift cycles.
+
+``make handoff`` builds release 1.2's views. Release 1.1's and release 1.0's are built from their own databases with
+``HANDOFF_RELEASE``, each in a folder of its own::
+
+    make handoff HANDOFF_RELEASE=1.1 HANDOFF=build/handoff_1.1
+    make handoff HANDOFF_RELEASE=1.0 HANDOFF=build/handoff_1.0
 
 Release 1.1
 -----------
@@ -23,11 +71,7 @@ cycles"). The change was made as an ECO on the routed layout of release 1.0, so 
 * The scan chains keep their ports. The 64 new flops joined the nearest chains, which now hold 553 to 561 flops
   (release 1.0: 553 and 554), so a load takes 561 shift cycles.
 
-Release 1.0's views can still be built from its own database::
-
-    make handoff HANDOFF=build/handoff_1.0 HANDOFF_DB=build/flow/detail_route/detail_route.odb \
-        HANDOFF_DEF=build/flow/final/rename_unit.def HANDOFF_GDS=build/flow/final/rename_unit.gds \
-        HANDOFF_NETLIST=build/flow/final/rename_unit.v HANDOFF_SIGNOFF_REPORT=build/signoff/rename_unit/report.json
+Release 1.0's views are built from its own database with ``HANDOFF_RELEASE=1.0`` (see Release 1.2).
 
 Outline and pins
 ----------------
@@ -71,12 +115,12 @@ the grid's shapes on M1 to M7, and the top level joins them on the M7 straps (se
 Views
 -----
 
-``make handoff`` writes every view of release 1.1 into ``build/handoff/`` from the ECO's routed database, which the
-ECO's final DEF and netlist come from. The abstract, the timing models and the parasitics are written by scripts in ``flow/``, and the other views
+``make handoff`` writes every view of the release that ``HANDOFF_RELEASE`` names (1.2 by default) into
+``build/handoff/`` from that release's routed database, which its final DEF and netlist come from. The abstract, the timing models and the parasitics are written by scripts in ``flow/``, and the other views
 are copies of the flow's outputs. Every view is read back before the target passes. ``build/handoff/manifest.txt``
 names the commit and the database and gives a checksum of every file. Another database is named on make's command
 line with ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``, and the sign-off report that the
-boundary check reads with ``HANDOFF_SIGNOFF_REPORT``, as above for release 1.0.
+boundary check reads with ``HANDOFF_SIGNOFF_REPORT``.
 
 .. list-table::
    :header-rows: 1
@@ -313,43 +357,60 @@ Port budgets
 
 The budgets below are the specification's, in mode ``func``. A budget is the period less 35 ps of setup uncertainty
 and the outside delay, counted from the mean clock arrival at the port registers. Every input is driven by a
-``BUFx4_ASAP7_75t_L`` and every output sees 4 fF.
+``BUFx4_ASAP7_75t_L`` and every output sees 4 fF. Release 1.2 keeps each budget's share of the cycle at 1,111 ps, so
+each outside delay is shorter by 25 to 35 ps and the budget in the block by 30 to 40 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - ports
-     - outside delay (ps)
-     - budget in the block (ps)
+     - outside delay, 1.0 and 1.1 (ps)
+     - budget in the block, 1.0 and 1.1 (ps)
+     - outside delay, 1.2 (ps)
+     - budget in the block, 1.2 (ps)
    * - decode and configuration inputs
      - ``decode_*``, ``config_req_valid``, ``config_req_data``, ``config_resp_ready``
      - 470
      - 671
+     - 445
+     - 631
    * - ready to decode
      - ``decode_ready``
      - 590
      - 551
+     - 558
+     - 518
    * - commit, flush and releases
      - ``commit_*`` inputs, ``flush_*``, ``release_*``
      - 590
      - 551
+     - 558
+     - 518
    * - other inputs
      - ``dispatch_ready``, ``rst_n``, ``scan_enable``, ``scan_in``
      - 590
      - 551
+     - 558
+     - 518
    * - dispatch
      - ``dispatch_*`` outputs
      - 640
      - 501
+     - 605
+     - 471
    * - other outputs
      - ``config_*`` outputs, ``commit_ready``, ``scan_out``
      - 640
      - 501
+     - 605
+     - 471
    * - fill bus
      - ``fill_in``, ``fill_out``
      - 530
      - 611
+     - 501
+     - 575
 
 In mode ``shift`` every port has half the 10 ns period outside the block.
 
@@ -373,6 +434,11 @@ about 2.4 mV for the redistribution layer and the package. The worst standard ce
 VSS.
 The IR analysis takes 1.2 mW for each checkpoint register file and 2.0 mW for each history-buffer register file. These
 are estimates.
+
+At 900 MHz (release 1.2) the register files are taken at 1.271 and 2.118 mW, and the block's own worst drop is
+18.5 mV on VDD (2.64%) and 19.9 mV on VSS (2.85%) in run 017, at the same macro, which leaves about 1.1 mV on VSS for
+the redistribution layer and the package. The grid is release 1.1's, so the top level can give the grade no more
+room there; the package's share must be planned for the faster bin.
 
 Scan
 ----

@@ -4,114 +4,112 @@
 thread's share of the core's resources under caps that a cap controller moves between the threads. Map tables,
 banked free lists, a history buffer and a checkpoint store of twelve register files restore the map after a
 mispredicted branch or a thread flush. The 600-bit L2-to-L1 fill bus crosses the block from north to south through
-two register stages. The block is hardened as one partition on ASAP7 with the metal stack cut to M7, at 850 MHz
-(1,176 ps), with 14 register-file macros and 51,408 standard cells after synthesis (51,158 in release 1.0).
+two register stages. The block is hardened as one partition on ASAP7 with the metal stack cut to M7, with 14
+register-file macros and about 52,000 standard cells. Three releases stand side by side:
+
+| release | clock | what it is | built by |
+|---|---|---|---|
+| 1.2 | 900 MHz (1,111 ps) | the faster grade of release 1.1: its function in a new layout that drops into release 1.1's place | `make grade-final` |
+| 1.1 | 850 MHz (1,176 ps) | release 1.0 with per-thread cap-bound cycle counts, made as an ECO on release 1.0's routed layout | `make eco-final` |
+| 1.0 | 850 MHz (1,176 ps) | the first release | `make final` |
+
+**Release 1.2** runs at 900 MHz, the chip's faster bin, in release 1.1's outline, pins, pin order, M7 supply straps
+and clock insertion delay, so nothing above the block changes but the clock. Its first layout (run 017, commit
+d712ba4) closed at 1,111 ps and passed a whole sign-off run (SIGNOFF PASS, 30 checks) with +46.9 ps of setup slack at
+SS and +6.7 ps of hold at FF. The release run that rebuilds all three releases from a fresh clone and signs them is
+recorded in run 018.
 
 **Release 1.1** adds, for each thread, a count of the cycles in the last finished epoch in which caps held the
 thread's waiting group back (configuration registers `0x48` and `0x49`, *Rename unit interface*, "Cap-bound
-cycles"). It was made as a functional ECO on the routed layout of release 1.0 and is signed off: in the release run (run
-016), from a fresh clone with an empty build folder, `make signoff` at commit 60a78b2 gave SIGNOFF PASS for both
-configurations (release 1.0: 29 checks, release 1.1: 30), with the project's checks and final equivalence proofs
-passing, and `signoff run signoff/rename_unit_eco.toml --release` at commit 37dcfd9 gave SIGNOFF PASS with 31
-checks and nothing open. `make handoff` built release 1.1's views from the ECO's database with every read-back
-check passing, and the abstract's pins equal release 1.0's.
+cycles"). It was signed off in run 016: `make signoff` at commit 60a78b2 and `signoff run
+signoff/rename_unit_eco.toml --release` at commit 37dcfd9 gave SIGNOFF PASS from a fresh clone.
+**Release 1.0** was signed off in run 013. `make` still rebuilds the final DEFs of releases 1.0 and 1.1 byte for byte
+(SHA-256 `bc00754d...` and `8b8e0900...`, run 016 and the release run of the grade).
 
-**Release 1.0** was signed off in run 013: `make signoff` at commit 0b6d325 (29 checks) and `signoff run
-signoff/rename_unit.toml --release` at commit d60f9c4 (30 checks, nothing open) gave SIGNOFF PASS from a fresh clone
-with an empty build folder, and `make handoff` passed. `make` still rebuilds release 1.0's database exactly: its RTL,
-testbench and flow scripts are unchanged.
+![Routed layout of release 1.2](doc/rename_unit.png)
 
-![Routed layout of release 1.1](doc/rename_unit.png)
+The routed layout of release 1.2 (run 017), drawn by `flow/picture.tcl` and reduced to 800 pixels: standard cells in
+grey, the register files as black outlines (the checkpoint spine west of the middle with its outer west column, the
+history buffer east of the map), M6 and M7 straps, and the fill bands along the north and south edges.
 
-The routed layout of release 1.1 (run 016), drawn by `eco/flow/picture.tcl` and reduced to 800 pixels: standard cells
-in grey, the register files as black outlines (the checkpoint spine west of the middle with its outer west column, the
-history buffer east of the map), and the 379 cells that the ECO added in green, beside the configuration logic.
+## What changed since release 1.1
 
-## What changed since release 1.0
-
-- Specification: registers `0x48 + t` and the cap-bound rule with its outcome at an epoch end, a reset, a flush, a cap
-  write, a pool claim and a read at the epoch end (*Rename unit interface*, "Cap-bound cycles"). A reading of the rule
-  by someone who had not written it found six gaps, fixed before the tests were written (*Design review*, R1 to R6).
-- RTL, model and testbench: a patch in `eco/release_1.1.patch` that make applies to a copy under `build/eco/src`.
-  The testbench checks both counts against the model in every run and in directed rounds with exact counts.
-- ECO flow (`eco/`): synthesis of the patched RTL with release 1.0's script, a functional netlist patch computed by
-  `eco/netlist_patch.py` (simulation and SAT, rectification of the read path), and scripted stages on release 1.0's
-  routed database: netlist, place, repair, route and final views, each saving its database (*Rename unit plan*,
-  "Release 1.1").
-- Sign-off: `signoff/rename_unit_eco.toml` with the block's limits unchanged (`signoff/rename_unit_eco.limits.toml`),
-  a `[frozen]` table that keeps ports, pins, pin order, outline, placement and clock tree against release 1.0's
-  final layout, and the ECO's goals.
-- Hand-off: `make handoff` builds release 1.1's views from the ECO's database and compares the abstract's pins with
-  release 1.0's. The stand-alone constraints of mode `func` are now written in the timer that reads them back, as those
-  of mode `shift` were, and the boundary check bounds the model's error by side (below).
-- Checks: `make equivalence-final` and `make eco-equivalence-final` prove each release's final netlist equal to its
-  RTL, and `make eco-checks` runs the project's checks on the ECO's layout.
+- Constraints: `constraints/rename_unit_900_func.sdc`, the functional constraints at 1,111 ps with the port budgets
+  that keep their share of the cycle. Mode `shift` is unchanged.
+- Flow (`grade/`): synthesis of release 1.1's patched RTL against the grade's constraints, then release 1.0's stage
+  scripts with the grade's constraints and settings (`FUNC_SDC`, `GRADE_SETTINGS`), each stage saving its database in
+  `build/grade/`. Releases 1.0 and 1.1 keep their own flow and ECO stages, and their results.
+- Sign-off: `signoff/rename_unit_900.toml`, level `rename_unit_900`, with the locked limits of the grade and a
+  `[frozen]` table that keeps ports, pins, pin order and outline against release 1.1's final DEF.
+- Drop-in checks: `make grade-check-straps` holds the M7 supply straps to release 1.1's shape for shape, and `make
+  grade-check-insertion` holds the mean clock insertion at the flops within 10 ps of release 1.1's at SS, TT and FF.
+  `make grade-dropin-cases` shows each rejecting a bad input.
+- Hand-off: `make handoff` builds the grade's views (`HANDOFF_RELEASE=1.1` or `1.0` builds the others), and the
+  abstract's pins are compared with release 1.1's. The timing models now come within 6 ps of the flat netlist at every
+  port, and the boundary check holds every port to that bound (open items below).
+- `make macro-paths` reports the gated and the ungated flops' clock arrival apart.
+- CI runs the grade's flow through global placement in place of release 1.0's (below).
 
 ## Targets and results
 
-Release 1.1's figures come from run 016, the release run (*Runs*, run 016 record): `make signoff` in a fresh clone of
-commit 60a78b2 with an empty build folder, which gave **SIGNOFF PASS** for both sign-off configurations, and the
-project's own checks, all passed; `make macro-paths` ran on the SS parasitics of its `--release` run. Release 1.0's figures are those of the same run, equal to run 013's.
-`runs/signoff.csv` holds both runs' figures, and `signoff/pending` is empty.
+Release 1.2's figures come from run 017 (commit d712ba4; *Runs*, run 017 record): its whole sign-off run at
+1,111 ps, `make macro-paths` and the drop-in checks on that run's parasitics, and `make grade-checks`. Release 1.1's
+figures come from run 016. `runs/signoff.csv` holds every release's sign-off figures, and `signoff/pending` is empty.
 
-| target | limit | release 1.1 (run 016) | release 1.0 | from |
+| target | limit (release 1.2) | release 1.2 (run 017) | release 1.1 (run 016) | from |
 |---|---|---|---|---|
-| clock, functional mode | 850 MHz (1,176 ps) | setup WNS +19.3 / +181.2 / +266.7 ps at SS / TT / FF | +19.8 / +180.8 / +266.9 ps | sign-off |
-| clock, scan shift mode | 100 MHz (10 ns) | setup +4,326 ps at SS, hold +8.9 ps at FF | +4,327 ps, +8.9 ps | sign-off |
-| hold, both modes | not negative, 8 ps uncertainty | +27.3 / +17.6 / +8.9 ps at SS / TT / FF | +27.1 / +17.4 / +8.9 ps | sign-off |
-| port registers | within 30 ps of the mean clock arrival (plan) | **missed**: functional port registers -23.9 to +48.0 ps at SS; sign-off's port skew 53.2 ps against its bar of 58.8 ps | -23.3 to +47.8 ps; 45.7 ps | `make macro-paths`, sign-off `clocks` |
-| register files | clocked with the flops, read paths at least 65 ps of setup slack (design review) | -3.3 to +13.6 ps from the flops' mean at SS; reads +116.8 ps, writes +103.6 ps, estimates | -3.0 to +13.9 ps; +116.7, +103.6 ps | `make macro-paths` |
-| port budgets | decode and configuration in 470 ps, commit, flush, releases in 590 ps, fill 530 ps, dispatch out 640 ps, ready out 590 ps | sign-off `sdc`, `constrained` and `clocks` passed; stand-alone hand-off constraints read back | the same | sign-off, `make handoff` |
-| size | about 50,000 cells, `INT_RENAME_REGS` 96 to 160 | 51,408 cells in the patched synthesis, `INT_RENAME_REGS` = 112 | 51,158 | sign-off |
-| ECO: cells moved | 0 | 0 | - | sign-off `frozen`, `goals` |
-| ECO: cells added | at most 500 (twice the estimate of 250) | 379 (238 patch, 64 flops, 77 repair) | - | sign-off `frozen`, `goals` |
-| ECO: cells removed | at most 100 | 11 | - | sign-off `frozen`, `goals` |
-| ECO: nets rerouted | at most 1,000 | 612 | - | sign-off `frozen`, `goals` |
-| ECO: frozen | ports, pins, pin order, outline, placement, clock tree kept | passed, with 11 removed gates and 64 new flops listed; 0 cells resized | - | sign-off `frozen` |
-| macros | 14 | 12 fakeregfile_32x46, 2 fakeregfile_64x64, R0 or MY | the same | `make checks` |
+| clock, functional mode | 900 MHz (1,111 ps); release 1.1 850 MHz | setup WNS +46.9 / +186.1 / +253.0 ps at SS / TT / FF | +19.3 / +181.2 / +266.7 ps at 1,176 ps | sign-off |
+| clock, scan shift mode | 100 MHz (10 ns) | setup +4,393 ps at SS, hold +6.7 ps at FF | +4,326 ps, +8.9 ps | sign-off |
+| hold, both modes | not negative, 8 ps uncertainty | +25.6 / +17.4 / +6.7 ps at SS / TT / FF | +27.3 / +17.6 / +8.9 ps | sign-off |
+| port registers | within 30 ps of the mean clock arrival (plan) | -16.1 to +28.2 ps at SS; sign-off's port skew 28.8 ps (bar 55.6 ps) | **missed**: -23.9 to +48.0 ps; 53.2 ps (bar 58.8 ps) | `make macro-paths`, sign-off `clocks` |
+| gated branches | balanced with the ungated ones | gated flops' mean -0.3 ps, ungated +1.7 ps from the flops' mean at SS | -1.1 ps, +6.4 ps | `make macro-paths` |
+| drop-in: clock insertion | mean at the flops within 10 ps of release 1.1's 219.9 / 165.5 / 135.4 ps | 217.8 / 164.9 / 135.4 ps at SS / TT / FF | - | `make grade-check-insertion` |
+| drop-in: M7 supply straps | where release 1.1 has them | all 50 shapes of VDD and VSS equal | - | `make grade-check-straps` |
+| drop-in: frozen | ports, pins, pin order, outline of release 1.1 | passed | - | sign-off `frozen` |
+| register files | clocked with the flops, read paths at least 65 ps of setup slack (design review) | -11.5 to +13.9 ps from the flops' mean at SS; reads +88.0 ps, writes +76.9 ps, estimates | -3.3 to +13.6 ps; +116.8, +103.6 ps | `make macro-paths` |
+| port budgets | decode and configuration in 445 ps, commit, flush, releases in 558 ps, fill 501 ps, dispatch out 605 ps, ready out 558 ps (release 1.1: 470, 590, 530, 640, 590) | sign-off `sdc`, `constrained` and `clocks` passed | passed | sign-off |
+| size | about 50,000 cells, `INT_RENAME_REGS` 96 to 160 | 52,621 cells in synthesis, `INT_RENAME_REGS` = 112 | 51,408 | sign-off |
+| macros | 14 | 12 fakeregfile_32x46, 2 fakeregfile_64x64, R0 or MY | the same | `make grade-checks` |
 | outline | twice as wide as tall; die area 21,120 to 21,200 um2 | die 205.74 x 102.87 um (21,164 um2), core 201.42 x 98.55 um | the same | floorplan check, sign-off `goals` |
-| utilization | 48% at the floorplan | 47.73% at the floorplan (release 1.0's); 53.88% after the ECO, against 53.62% for release 1.0's final layout | 47.73%, 53.62% | floorplan, `make eco-checks` |
-| Vt mix | SLVT at most 32% of cells | 3.0% SLVT | 3.0% | `make checks` |
-| layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | the same | `make checks` |
-| strap share | M6 and M7 at most 20% of tracks over cells | M6 9.6%, M7 17.1% | the same | `make checks` |
-| static IR drop | at most 3% per rail | VDD 2.46% (17.2 mV), VSS 2.66% (18.6 mV), estimate (macro power from the specification) | 2.46%, 2.66% | sign-off |
+| utilization | 48% at the floorplan | 48.28% at the floorplan, 53.69% final | 47.73% (release 1.0's floorplan), 53.88% final | `make grade-checks` |
+| Vt mix | SLVT at most 32% of cells | 4.4% SLVT | 3.0% | `make grade-checks` |
+| leakage, TT | - | 56.3 uW, 40.5 uW of it in SLVT cells | 43.4 uW, 28.5 uW | sign-off power report |
+| layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | the same | `make grade-checks` |
+| strap share | M6 and M7 at most 20% of tracks over cells | M6 9.6%, M7 17.1% | the same | `make grade-checks` |
+| static IR drop | at most 3% per rail, macro power 1.271 and 2.118 mW (release 1.1: 1.2 and 2.0 mW) | VDD 2.64% (18.5 mV), VSS 2.85% (19.9 mV), estimate | 2.46%, 2.66% | sign-off |
 | throughput | at least 3.8 uops per cycle | 4.0 | 4.0 | testbench workload, sign-off |
 | rename latency | at most 4 cycles | 2 | 2 | testbench workload, sign-off |
 | restore latency | at most 4 cycles | 3 | 3 | testbench workload, sign-off |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same | sign-off |
-| function | testbench, mutants, coverage | 12 runs pass; mutants 30 of 30 (20 of 20 in control logic); lines 857 of 857, branches 263 of 263 | 12 runs; 30 of 30; 841 of 841, 260 of 260 | sign-off |
-| equivalence | final netlist equal to its RTL | sign-off `equiv` against the patched synthesis, `make eco-equivalence-final` against the patched RTL | `equiv`, `make equivalence-final` | sign-off, eqcheck |
-| own checks | each seen to fail on a bad input | 4 of 4 faults of the ECO's checks caught | 15 of 15 | sign-off `faults` |
-| power | - | 34.74 mW | 34.66 mW | sign-off |
+| function | testbench, mutants, coverage | release 1.1's bench: 12 runs pass; mutants 30 of 30 (20 of 20 in control logic); lines 857 of 857, branches 263 of 263 | the same | sign-off |
+| equivalence | final netlist equal to its RTL | sign-off `equiv` against the grade's synthesis, `make grade-equivalence-final` against release 1.1's RTL | `equiv`, `make eco-equivalence-final` | sign-off, eqcheck |
+| own checks | each seen to fail on a bad input | 4 faults of the grade's checks caught in sign-off (the strap fault was added after run 017); `make grade-dropin-cases` rejects both drop-in cases | 4 of 4 | sign-off `faults`, make |
+| power, TT | - | 36.83 mW (standard cells 17.34 mW) | 34.74 mW (16.34 mW) | sign-off |
 
 Figures marked as estimates rest on the register files' typical-only timing views or on the specification's macro
 power figures.
 
 ## Open items
 
-- The port registers miss the plan's window of 30 ps around the mean clock arrival. In release 1.0 the 25
-  configuration request registers behind one clock gate reach their clock 46 to 48 ps after the mean at SS, because
-  the tree builder balances gated branches only coarsely. The ECO of release 1.1 hung its 64 new flops on the nearest
-  ungated leaves, up to 12 on a leaf, and the latest of them now reach their clock 56.6 ps after the flops' mean at SS,
-  later than any other flop. The 2,745 registers on functional port paths stay at -23.9 to +48.0 ps (release 1.0:
-  -23.3 to +47.8), but sign-off counts every flop as a port register, since `scan_enable` reaches them all, and its
-  port skew rose from 45.7 to 53.2 ps against its own bar of 58.8 ps. A hookup that picks leaves by arrival, or new
-  leaf buffers for the new flops, would keep the tree as it was; neither was tried. Retapping the clock gates in
-  release 1.0's clock-tree step was tried and not kept (run 012 record).
+- Release 1.1, as released, misses the plan's window of 30 ps around the mean clock arrival: its 25 configuration
+  request registers behind one clock gate reach their clock 46 to 48 ps after the mean at SS, and the ECO's 64 new
+  flops, hung on the nearest ungated leaves, up to 56.6 ps after it (sign-off's port skew 53.2 ps against its bar of
+  58.8 ps). Release 1.2 meets the window with release 1.0's clock-tree step: its port registers lie from -16.1 to
+  +28.2 ps of the mean and its gated branches within 2 ps of the ungated ones. Release 1.1 stays as released.
 - The sign-off `rtl` check leaves `u_checkpoint_store.squash_count_q[0..4]` to its 64 random runs of 20,000 cycles
-  in both releases ("not a full proof: 5 of 29121 compare points" in release 1.0, 29313 in release 1.1). Synthesis rebuilds the RTL's 32-term count of
+  in all three releases ("not a full proof: 5 of 29121 compare points" in release 1.0, 29313 in releases 1.1 and 1.2). Synthesis rebuilds the RTL's 32-term count of
   squashed checkpoints as a carry-save adder tree, and the check's prover gives up on the XOR-heavy sum bits within its
   conflict limit, without finding a difference. What stands in: sign-off's `equiv` check proves these registers
   between the synthesized and the final netlist, and `make equivalence-final` (eqcheck, registers free, `scan_enable`
   held at 0) proves each release's final netlist equal to its RTL, with these registers among the compared points (in
   a one-off probe outside the project, a copy of the RTL that leaves one checkpoint out of the count failed it). Gate-level simulation of the testbench
-  exercises them but proves nothing. CI proves only the placed netlist of release 1.0 and the patched synthesis.
+  exercises them but proves nothing. CI proves only the grade's placed netlist against release 1.1's RTL.
 - The IR figures and every timing path through a register file are estimates: the macros have typical-only timing
   views, derated by 10%, and their power is the specification's 1.2 and 2.0 mW. Sign-off reads copies of the macro
   Liberty files with their own power removed (`make macro-views`), since that power (about 4.7 mW a macro) would
-  count on top of the specification's figure. Paths through the register files keep +116.7 ps (reads) and
-  +103.6 ps (writes) at SS in release 1.0, above the 65 ps that a slower real macro would need (*Design review*,
-  risks); the ECO added no path to a register file.
+  count on top of the specification's figure, scaled to 1.271 and 2.118 mW for the grade. Paths through the register
+  files keep +88.0 ps (reads) and +76.9 ps (writes) at SS in release 1.2 at 1,111 ps (release 1.0: +116.7 and
+  +103.6 ps at 1,176 ps), above the 65 ps that a slower real macro would need (*Design review*, risks).
 - The Liberty models handed over in run 016 are mostly pessimistic at the inputs: port by port at SS on release
   1.1's layout their setup slack at the west inputs lay from 17.2 ps below to 5.8 ps above the flat netlist's, and
   their hold slack up to 20.9 ps below. The layout tool had timed the inputs of a gate that carry one signal as
@@ -121,9 +119,9 @@ power figures.
   "Views").
 - The kit has no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and extracts no device. The
   register files have no layout and are checked as their LEF pins.
-- Global routing of release 1.0 left 136 tracks of overflow beside free tracks; detailed routing ended with no
-  violation. The ECO's incremental global route listed two gcell edges one track over.
-- Three mutants of the `--seed 2` draw survive in both releases (29 of 30 caught, 18 of 20 in control logic). Each
+- Global routing of release 1.0 left 136 tracks of overflow beside free tracks, and that of release 1.2 27; detailed
+  routing ended with no violation in both. The ECO's incremental global route listed two gcell edges one track over.
+- Three mutants of the `--seed 2` draw survive in releases 1.0 and 1.1 (release 1.2 has release 1.1's RTL and bench) (29 of 30 caught, 18 of 20 in control logic). Each
   changes nothing that the ports can show under the specification:
   - The walk order (`rename_rob_rows.sv`), which the specification leaves free.
   - The pre-pick write of a free ROB row. A row's thread, sequence number and destination counts are written at
@@ -142,8 +140,9 @@ power figures.
   tags after its flush, but the group that decode offers just after the test's reset can retire other tags. It
   failed at Verilator seed 19 (sign-off's runs use their own seeds and passed). Release 1.1's patch takes the
   expected tags from the model; release 1.0's testbench is kept as released.
-- After the ECO the scan chains hold 553 to 561 flops, since the new flops joined the nearest chains; the floorplan
-  check allows a spread of 8 on the ECO's layout, against 1 on release 1.0's.
+- After the ECO the scan chains of release 1.1 hold 553 to 561 flops, since the new flops joined the nearest chains;
+  the floorplan check allows a spread of 8 on the ECO's layout, against 1 on release 1.0's and the grade's (557 and
+  558 flops).
 - Every testbench run ends with a drain: one thread then takes every ROB row, checkpoint and free tag, gives them
   back with a thread flush, and every occupancy must read zero (*Rename unit interface*, "Resources and caps"). The
   free-list counts have no register, so they are checked through the groups that can be renamed.
@@ -151,29 +150,33 @@ power figures.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs the sign-off command's
-function checks (lock, design, bench, mutants, coverage) on release 1.0 and on the patched design of release 1.1,
-the flow through global placement with its constraint and supply checks, an equivalence proof of the placed netlist
-against the RTL and of the patched synthesis against the patched RTL, the early constraint check on the placed
-design, and the floorplan and scan check, which holds the die's aspect too.
+function checks (lock, design, bench, mutants, coverage) once for each set of sources, release 1.0's and the patched
+copy of release 1.1, which release 1.2 builds from; then the grade's flow through global placement with its
+constraint and supply checks, the proof that its placed netlist, with the scan chains, equals release 1.1's RTL, the
+early sign-off check on the placed design, and the floorplan and scan check, which holds the die's aspect too. CI no
+longer runs release 1.0's flow, its placed netlist's proof and early check, or the proof of release 1.1's patched
+synthesis: `make signoff` rebuilds both releases and proves each final netlist equal to its RTL.
 
 | command | what it builds or runs |
 |---|---|
 | `make` | synthesis to detailed placement and the layout picture of release 1.0, in `build/flow/` |
 | `make final` | release 1.0's clock tree, routing and final DEF, netlist and GDS |
 | `make eco-final` | release 1.1: the patched RTL and its synthesis, the netlist patch and the ECO stages on release 1.0's routed database, with the final DEF, netlist, GDS and picture in `build/eco/final/` |
-| `make signoff` | both releases from the flow on, then for each the whole sign-off run with `--record` and the project's own checks and final equivalence proof |
-| `make checks`, `make eco-checks` | the project's own checks on release 1.0 and on the ECO: utilization, Vt mix, removed layers and strap share, macros, bench figures, scan shift, four-state reset (and floorplan and scan targets on the ECO) |
-| `make macro-paths` | clock arrival of the register files and port registers, and the register files' worst paths, on a sign-off run's SS parasitics |
-| `make handoff` | release 1.1's GDS, LEF abstract, Liberty, SPEF and stand-alone SDC for SS, TT and FF, netlist, signed SDC and the stack script, each read back, and the abstract's pins against release 1.0's, in `build/handoff/` |
+| `make grade-final` | release 1.2: synthesis of release 1.1's RTL at 1,111 ps and the layout stages to the final DEF, netlist, GDS and picture in `build/grade/final/` |
+| `make signoff` | the three releases from the flow on, then for each the whole sign-off run with `--record`, the project's own checks and the final equivalence proof, and for the grade the drop-in checks and their bad cases |
+| `make checks`, `make eco-checks`, `make grade-checks` | the project's own checks on each release: utilization, Vt mix, removed layers and strap share, macros, bench figures, scan shift, four-state reset (and floorplan and scan targets on the ECO and the grade) |
+| `make grade-dropin-checks`, `make grade-dropin-cases` | the grade's M7 straps and clock insertion against release 1.1's, and both checks fed a bad input |
+| `make macro-paths` | clock arrival of the register files, port registers and gated and ungated flops, and the register files' worst paths, on a sign-off run's SS parasitics (`SIGNOFF_OUT` names the run) |
+| `make handoff` | release 1.2's GDS, LEF abstract, Liberty, SPEF and stand-alone SDC for SS, TT and FF, netlist, signed SDC and the stack script, each read back, and the abstract's pins against release 1.1's, in `build/handoff/`; `HANDOFF_RELEASE=1.1` or `1.0` builds the other releases' views |
 | `make test-checks`, `make handoff-cases` | each layout and hand-off check fed a bad input, which it must reject |
 
-To rebuild and re-sign both releases from a clean checkout, link or create an empty `build/`, then run
-`make signoff THREADS=8` (about 145 minutes on 15 cores: 15 to both GDS files, then two sign-off runs of about an hour each with their checks), `signoff run signoff/rename_unit_eco.toml --release` (about 50 minutes)
-and `make handoff` (about 20 minutes). For release 1.0 alone, `make final` builds its layout, `signoff run
-signoff/rename_unit.toml` signs it, and its views are built as *Rename unit integration notes* ("Release 1.1") shows.
-The flow and the ECO repeat exactly at a pinned thread count, so the same commit gives the same layouts. Each sign-off
-configuration gives its tools five times their base time-out, because the timing audit of mode `func` takes close to
-an hour.
+To rebuild and re-sign the three releases from a clean checkout, link or create an empty `build/`, then run
+`make signoff THREADS=8`, `signoff run signoff/rename_unit_900.toml --release` and `make handoff`. The times are
+those of the release run (run 018). For one release alone, `make final`, `make eco-final` or `make grade-final`
+builds its layout and `signoff run signoff/rename_unit.toml`, `rename_unit_eco.toml` or `rename_unit_900.toml` signs
+it. The flow, the ECO and the grade repeat exactly at a pinned thread count, so the same commit gives the same
+layouts. Each sign-off configuration gives its tools five times their base time-out, because the timing audit of
+mode `func` takes close to an hour.
 
 `build/` holds every result and is never committed. The tools the project needs are the `signoff` command (the
 project's sign-off), the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`,
@@ -211,6 +214,8 @@ Verilator, OpenROAD (pictures and hand-off parasitics), KLayout (GDS), Python 3,
 - Release 1.1 (cap-bound cycle counts as an ECO, with its own sign-off, hand-off and release run): closed in run 016,
   with the misses and weaknesses listed above. CI passed on a fresh clone of 6eaadbe with an empty environment in
   19 minutes (7 passed, 0 failed), with the patched design's function checks and the patched synthesis's proof.
+- Release 1.2 (the 900 MHz grade): the layout closed and signed off in run 017; the release run (run 018) is open
+  until it is recorded.
 
 RTL freeze: the RTL was frozen at commit 296acb5 with `INT_RENAME_REGS` = 112. Two changes came since: the second
 review's allocation changes (854d73b) and slot-named error injection (4590b1f). The outline of a die twice as wide as

@@ -364,7 +364,7 @@ each fixed in the plan before the grade's flow was written.
      - low
      - One function check for each distinct set of sources, and the grade's flow through global placement in place
        of release 1.0's, which ``make signoff`` still runs.
-     - CI time, in the README
+     - CI on a fresh clone of 66f1a00: 6 steps passed in 21 minutes, with a sign-off run beside it (README)
 
 Risks
 -----

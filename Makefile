@@ -2,6 +2,8 @@ TOP := rename_unit
 # The RTL's own default, so that the netlist and the testbench build the same design.
 INT_RENAME_REGS ?= $(shell sed -n 's/.*parameter int INT_RENAME_REGS *= *\([0-9]*\).*/\1/p' rtl/rename_unit.sv)
 THREADS ?= 8
+# The release whose views make handoff builds: 1.2 (the 900 MHz grade), 1.1 or 1.0.
+HANDOFF_RELEASE ?= 1.2
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow

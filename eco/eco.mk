@@ -85,19 +85,17 @@ eco-equivalence-final: $(ECO)/final/$(TOP).v $(ECO)/synth/$(TOP).v
 include eco/flow.mk
 
 # HAND-OFF OF RELEASE 1.1
-# make handoff builds the views of release 1.1 from the ECO's routed database. Release 1.0's
-# abstract is built beside them, and the pins of the two must be equal.
+# make handoff HANDOFF_RELEASE=1.1 builds the views of release 1.1 from the ECO's routed database.
+# Release 1.0's abstract is built beside them, and the pins of the two must be equal.
+ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DB ?= $(ECO)/route/route.odb
 HANDOFF_GDS ?= $(ECO_FINAL)/$(TOP).gds
 HANDOFF_NETLIST ?= $(ECO_FINAL)/$(TOP).v
 HANDOFF_DEF ?= $(ECO_FINAL)/$(TOP).def
 HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(TOP)_eco/report.json
-HANDOFF_1_0 := build/handoff_1.0
-.PHONY: handoff-pins
-handoff: handoff-pins
-handoff-pins: build/handoff/lef/$(TOP).lef scripts/compare_lef_pins.py
-	$(MAKE) $(HANDOFF_1_0)/lef/$(TOP).lef HANDOFF=$(HANDOFF_1_0) HANDOFF_DB=$(BUILD)/detail_route/detail_route.odb
-	python3 scripts/compare_lef_pins.py $(HANDOFF_1_0)/lef/$(TOP).lef build/handoff/lef/$(TOP).lef
+HANDOFF_PIN_REFERENCE := build/handoff_1.0
+HANDOFF_PIN_REFERENCE_SETTINGS := HANDOFF_RELEASE=1.0 HANDOFF_DB=$(BUILD)/detail_route/detail_route.odb
+endif
 
 # The written patch applied to release 1.0's netlist must give the patched synthesis.
 eco-check-patch:

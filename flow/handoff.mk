@@ -9,13 +9,15 @@ HANDOFF_NETLIST ?= $(BUILD)/final/$(TOP).v
 HANDOFF_PDN_REPORT ?= $(BUILD)/pdn/pdn.rpt
 HANDOFF_DEF ?= $(BUILD)/final/$(TOP).def
 HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+HANDOFF_FUNC_SDC ?= constraints/rename_unit_func.sdc
+HANDOFF_SDC_FILES ?= $(SDC_FILES)
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_RUN = THREADS=$(HANDOFF_THREADS) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF)
 
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(TOP)_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(TOP)_$(corner).spef)
-HANDOFF_SDCS := $(addprefix $(HANDOFF)/sdc/,$(notdir $(SDC_FILES)))
+HANDOFF_SDCS := $(addprefix $(HANDOFF)/sdc/,$(notdir $(HANDOFF_SDC_FILES)))
 HANDOFF_STANDALONE_SDCS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_STACK := $(HANDOFF)/stack/make_stack.tcl $(addprefix $(HANDOFF)/stack/,$(notdir $(STACK_FILES)))
 HANDOFF_VIEWS := $(HANDOFF)/gds/$(TOP).gds $(HANDOFF)/netlist/$(TOP).v $(HANDOFF)/lef/$(TOP).lef \
@@ -70,15 +72,15 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_DEF) flow/handoff_extract.tcl flow/settings.tcl $(
 # The models are written from the functional constraints without set_driving_cell, whose delay
 # the model would count into every arc.
 HANDOFF_MODEL_SDC := $(HANDOFF)/model/$(TOP)_func.sdc
-$(HANDOFF_MODEL_SDC): constraints/rename_unit_func.sdc constraints/environment.sdc
+$(HANDOFF_MODEL_SDC): $(HANDOFF_FUNC_SDC) constraints/environment.sdc
 	@mkdir -p $(@D)
 	sed '/^\s*set_driving_cell/d' constraints/environment.sdc > $(@D)/environment.sdc
-	sed 's|constraints/environment.sdc|$(@D)/environment.sdc|' constraints/rename_unit_func.sdc > $@
+	sed 's|constraints/environment.sdc|$(@D)/environment.sdc|' $(HANDOFF_FUNC_SDC) > $@
 	@! grep -q set_driving_cell $@ $(@D)/environment.sdc
 	@grep -q '^source $(@D)/environment.sdc' $@
 
 $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/clock_%.rpt: $(HANDOFF)/spef/$(TOP)_%.spef \
-        $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(SDC_FILES) flow/handoff_timing.tcl flow/settings.tcl $(PNR_HOOKS) $(STACK_FILES)
+        $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(HANDOFF_SDC_FILES) flow/handoff_timing.tcl flow/settings.tcl $(PNR_HOOKS) $(STACK_FILES)
 	@mkdir -p $(HANDOFF)/log
 	CORNER=$* INPUT_DB=$(HANDOFF_DB) SPEF=$< MODEL_SDC=$(HANDOFF_MODEL_SDC) \
 	    $(HANDOFF_RUN) $(PNR_RUN) flow/handoff_timing.tcl \
@@ -90,12 +92,12 @@ $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/clock_%.rpt: $(HANDOFF)/spef/$(TOP)_%.spe
 HANDOFF_CONSTRAINTS = CORNER=$* SPEF=$(HANDOFF)/spef/$(TOP)_$*.spef LIBRARIES=$(HANDOFF)/lib/$(TOP)_$*.libraries \
     NETLIST=$(HANDOFF)/netlist/$(TOP).v STANDALONE_SDC=$@ $(HANDOFF_RUN) sta -no_init -exit flow/handoff_constraints.tcl
 $(HANDOFF)/sdc/$(TOP)_func_%.sdc: $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/netlist/$(TOP).v \
-        $(SDC_FILES) flow/handoff_constraints.tcl flow/handoff_standalone.tcl
+        $(HANDOFF_SDC_FILES) flow/handoff_constraints.tcl flow/handoff_standalone.tcl
 	@mkdir -p $(HANDOFF)/log
-	MODE_SDC=constraints/rename_unit_func.sdc $(HANDOFF_CONSTRAINTS) > $(HANDOFF)/log/func_$*.log 2>&1 \
+	MODE_SDC=$(HANDOFF_FUNC_SDC) $(HANDOFF_CONSTRAINTS) > $(HANDOFF)/log/func_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/log/func_$*.log; exit 1; }
 $(HANDOFF)/sdc/$(TOP)_shift_%.sdc: $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/netlist/$(TOP).v \
-        $(SDC_FILES) flow/handoff_constraints.tcl flow/handoff_standalone.tcl
+        $(HANDOFF_SDC_FILES) flow/handoff_constraints.tcl flow/handoff_standalone.tcl
 	@mkdir -p $(HANDOFF)/log
 	MODE_SDC=constraints/rename_unit_shift.sdc $(HANDOFF_CONSTRAINTS) > $(HANDOFF)/log/shift_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/log/shift_$*.log; exit 1; }
@@ -114,10 +116,10 @@ $(HANDOFF)/check/lef.log: $(HANDOFF)/lef/$(TOP).lef $(HANDOFF)/netlist/$(TOP).v 
 	    openroad -exit flow/handoff_check_lef.tcl > $@.new 2>&1 || { grep FAIL $@.new || tail -20 $@.new; exit 1; }
 	mv $@.new $@
 $(HANDOFF)/check/timing_%.log: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/netlist/$(TOP).v \
-        flow/handoff_check_timing.tcl flow/handoff_boundary.tcl $(SDC_FILES)
+        flow/handoff_check_timing.tcl flow/handoff_boundary.tcl $(HANDOFF_SDC_FILES)
 	@mkdir -p $(@D)
 	CORNER=$* MODEL=$< LIBRARIES=$(HANDOFF)/lib/$(TOP)_$*.libraries SPEF=$(HANDOFF)/spef/$(TOP)_$*.spef \
-	    NETLIST=$(HANDOFF)/netlist/$(TOP).v SDC=constraints/rename_unit_func.sdc $(HANDOFF_RUN) \
+	    NETLIST=$(HANDOFF)/netlist/$(TOP).v SDC=$(HANDOFF_FUNC_SDC) $(HANDOFF_RUN) \
 	    sta -no_init -exit flow/handoff_check_timing.tcl > $@.new 2>&1 || { grep FAIL $@.new || tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -137,11 +139,21 @@ $(HANDOFF)/check/boundary_%.log: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/sdc/$(TO
 # In mode shift there is no model, so the flat netlist is timed with both constraints in turn.
 HANDOFF_SHIFT_CHECK = SDC=constraints/rename_unit_shift.sdc $(HANDOFF_RUN) sta -no_init -exit flow/handoff_check_shift.tcl
 $(HANDOFF)/check/shift_%.log: $(HANDOFF)/sdc/$(TOP)_shift_%.sdc $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/spef/$(TOP)_%.spef \
-        $(HANDOFF)/netlist/$(TOP).v flow/handoff_check_shift.tcl flow/handoff_boundary.tcl $(SDC_FILES)
+        $(HANDOFF)/netlist/$(TOP).v flow/handoff_check_shift.tcl flow/handoff_boundary.tcl $(HANDOFF_SDC_FILES)
 	@mkdir -p $(@D)
 	CORNER=$* STANDALONE_SDC=$< LIBRARIES=$(HANDOFF)/lib/$(TOP)_$*.libraries SPEF=$(HANDOFF)/spef/$(TOP)_$*.spef \
 	    NETLIST=$(HANDOFF)/netlist/$(TOP).v $(HANDOFF_SHIFT_CHECK) > $@.new 2>&1 || { grep FAIL $@.new || tail -20 $@.new; exit 1; }
 	mv $@.new $@
+
+# PINS AGAINST THE RELEASE BEFORE
+# A later release keeps the pins of the one before it. Its abstract is built in a folder of its own.
+ifdef HANDOFF_PIN_REFERENCE
+.PHONY: handoff-pins
+handoff: handoff-pins
+handoff-pins: $(HANDOFF)/lef/$(TOP).lef scripts/compare_lef_pins.py
+	$(MAKE) $(HANDOFF_PIN_REFERENCE)/lef/$(TOP).lef HANDOFF=$(HANDOFF_PIN_REFERENCE) $(HANDOFF_PIN_REFERENCE_SETTINGS)
+	python3 scripts/compare_lef_pins.py $(HANDOFF_PIN_REFERENCE)/lef/$(TOP).lef $(HANDOFF)/lef/$(TOP).lef
+endif
 
 # MANIFEST
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF)/layers.rpt
@@ -163,7 +175,7 @@ endef
 HANDOFF_LEF_CHECK = NETLIST=$(HANDOFF)/netlist/$(TOP).v REMOVED_LAYERS="$(REMOVED_LAYERS)" $(HANDOFF_RUN) \
                     openroad -exit flow/handoff_check_lef.tcl
 HANDOFF_FF_CHECK = CORNER=FF LIBRARIES=$(HANDOFF)/lib/$(TOP)_FF.libraries NETLIST=$(HANDOFF)/netlist/$(TOP).v \
-                   SDC=constraints/rename_unit_func.sdc $(HANDOFF_RUN) sta -no_init -exit flow/handoff_check_timing.tcl
+                   SDC=$(HANDOFF_FUNC_SDC) $(HANDOFF_RUN) sta -no_init -exit flow/handoff_check_timing.tcl
 
 handoff-cases: $(HANDOFF)/lef/$(TOP).lef $(HANDOFF)/lib/$(TOP)_FF.lib $(HANDOFF)/spef/$(TOP)_FF.spef $(HANDOFF)/netlist/$(TOP).v \
         $(HANDOFF)/sdc/$(TOP)_func_FF.sdc $(HANDOFF)/sdc/$(TOP)_shift_FF.sdc $(HANDOFF)/check/timing_FF.log

@@ -106,4 +106,20 @@ grade-ci-floorplan: $(GRADE_PLACED_DB)
 	    || { grep FAIL $(GRADE)/check_vt_share.log; exit 1; }
 	@grep "PASS\|^cells" $(GRADE)/check_vt_share.log
 
+# HAND-OFF OF RELEASE 1.2
+# make handoff builds the grade's views from its routed database, with its own constraints. Release
+# 1.1's abstract is built beside them, and the pins of the two must be equal.
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_DB ?= $(GRADE)/detail_route/detail_route.odb
+HANDOFF_GDS ?= $(GRADE_FINAL)/$(TOP).gds
+HANDOFF_NETLIST ?= $(GRADE_FINAL)/$(TOP).v
+HANDOFF_DEF ?= $(GRADE_FINAL)/$(TOP).def
+HANDOFF_PDN_REPORT ?= $(GRADE)/pdn/pdn.rpt
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(TOP)_900/report.json
+HANDOFF_FUNC_SDC ?= $(GRADE_FUNC_SDC)
+HANDOFF_SDC_FILES ?= $(GRADE_SDC_FILES)
+HANDOFF_PIN_REFERENCE := build/handoff_1.1
+HANDOFF_PIN_REFERENCE_SETTINGS := HANDOFF_RELEASE=1.1
+endif
+
 include grade/dropin.mk

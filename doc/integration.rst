@@ -48,6 +48,11 @@ layout of its own, made to drop into release 1.1's place, so that only the clock
 * Power at TT on the workload rises from 34.74 to 36.83 mW, with the register files at the specification's figures
   scaled to the clock (1.271 and 2.118 mW). The static IR drop is 2.64% on VDD and 2.85% on VSS (run 017).
 * The scan chains keep their ports and hold 557 or 558 flops each, so a load takes 558 shift cycles.
+* The register files are clocked with the flops: 210.4 to 232.2 ps at SS, 156.9 to 176.1 ps at TT and 127.2 to
+  148.9 ps at FF (``make handoff``, ``clock_SS.rpt`` and its twins).
+* The timing models of release 1.2 lie within 2.5 ps of the flat netlist at every timed port and corner (-2.5 to
+  +1.5 ps, ``make handoff`` on run 017's layout), against 17.2 ps below at worst for the models handed over with
+  release 1.1 (see Views).
 
 ``make handoff`` builds release 1.2's views. Release 1.1's and release 1.0's are built from their own databases with
 ``HANDOFF_RELEASE``, each in a folder of its own::

@@ -155,7 +155,7 @@ copy of release 1.1, which release 1.2 builds from; then the grade's flow throug
 constraint and supply checks, the proof that its placed netlist, with the scan chains, equals release 1.1's RTL, the
 early sign-off check on the placed design, and the floorplan and scan check, which holds the die's aspect too. CI no
 longer runs release 1.0's flow, its placed netlist's proof and early check, or the proof of release 1.1's patched
-synthesis: `make signoff` rebuilds both releases and proves each final netlist equal to its RTL. CI passed on a fresh
+synthesis: `make signoff` rebuilds all three releases and proves each final netlist equal to its RTL. CI passed on a fresh
 clone of 66f1a00 with an empty environment in 21 minutes (6 passed, 0 failed), while a sign-off run of the release run
 shared the machine.
 

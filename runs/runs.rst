@@ -17,7 +17,9 @@ Runs 014 to 016 are the ECO of release 1.1 on release 1.0's routed database (run
 empty build folder in a fresh clone): overflow counts the gcell edges that
 the incremental global route's congestion report lists, run 014's timing is the route stage's own and runs 015 and 016 give
 sign-off's. Run 017 is the first layout of the 900 MHz grade (release 1.2), made by the
-flow from synthesis in the working build folder, with sign-off's figures at 1,111 ps.
+flow from synthesis in the working build folder, with sign-off's figures at 1,111 ps. Run 018, the release run of
+release 1.2, rebuilt all three releases from an empty build folder in a fresh clone; its row gives the grade's
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +187,15 @@ flow from synthesis in the working build folder, with sign-off's figures at 1,11
      - 27
      - 0
      - 10,755 (54%)
+   * - 018
+     - 9262f6a, 6ff7cab, 177e161
+     - release 1.2: all three releases rebuilt and signed, SIGNOFF PASS for each
+     - +46.9
+     - 0
+     - +6.7
+     - 27
+     - 0
+     - 10,755 (54%)
 
 Records of the runs that decided something:
 
@@ -203,3 +214,4 @@ Records of the runs that decided something:
 * *Run 015: the rectified patch*
 * *Run 016: release 1.1*
 * *Run 017: the 900 MHz grade, first layout*
+* *Run 018: release 1.2*

@@ -1,0 +1,76 @@
+Run 018: release 1.2
+====================
+
+The release run was made as a new user would make it: a fresh clone of commit 9262f6a beside the shared documents
+and an empty build folder. The build came first, on its own, while run 017's sign-off was still using the machine:
+``make THREADS=8 final eco-final grade-final`` with an empty environment rebuilt all three layouts in 26 minutes
+(02:33 to 02:59). The clone was then brought to commit 6ff7cab, which adds only the grade's recorded figures, and
+``make signoff THREADS=8`` with an empty ``HOME`` found every layout current by content and went straight to sign-off
+(03:26 to 07:06, 220 minutes): release 1.0 (58 minutes) with its checks and final proof (11 minutes), release 1.1
+(67 minutes) with its checks and proof (5 minutes), and the grade (69 minutes) with its checks, drop-in checks and
+their bad cases, and proof (10 minutes). It exited with status 0, and ``runs/signoff.csv`` was left unchanged: every
+recorded figure of the three releases came out as before. A CI run (20 minutes) shared the machine during release
+1.0's sign-off.
+
+The final DEFs are those of runs 016 and 017, byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - final DEF, SHA-256
+   * - 1.0
+     - ``bc00754db734946ca777a838206a14cec7b19fc850ef24411e452ca99423dc2f``
+   * - 1.1
+     - ``8b8e090087b90bef0ba7e3bd306833b7606a08e88923bfd2ab2787eb332a141e``
+   * - 1.2
+     - ``49fc3065d453946e30675a949a980d84c41dd9e6be5172edc488ed49ac0b219d``
+
+Run 016's record gave no checksum. The reference for releases 1.0 and 1.1 is the pair that ``make signoff THREADS=8``
+gave on a fresh clone of e10dbf0, the last commit of release 1.1, in the review of that release; this run's equal
+them, so the grade's flow, its settings and constraints, and the reworked layout rules of the Makefile left releases
+1.0 and 1.1 as released. A clone of commit d712ba4 built with ``make THREADS=8 final eco-final`` had given the same
+two checksums before this run, and the grade's equals run 017's.
+
+Sign-off
+--------
+
+``make signoff``::
+
+   SIGNOFF PASS rename_unit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS scan shift: 16 chains, lengths 553 554, 8857 flops, every bit through
+   XPROP PASS 73 cycles after reset, no control output unknown
+   Verdict: EQUIVALENT (exit 0): ... (make equivalence-final)
+   SIGNOFF PASS rename_unit_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   PASS floorplan and scan targets (placed)
+   Verdict: EQUIVALENT (exit 0): ... (make eco-equivalence-final)
+   PASS  frozen       4 of 4 items passed, 392 s
+   PASS  slack        36 of 36 items passed, 523 s
+   PASS  ir           2 of 2 items passed, 1988 s
+   PASS  clocks       10 of 10 items passed, 4112 s
+   PASS  faults       5 of 5 items passed, 23 s
+   figures: ... synth_cells=52621 ... power_mw=36.826 period_ns=1.111 setup_slack_ns=0.046892 hold_slack_ns=0.006683 ...
+   SIGNOFF PASS rename_unit_900: 30 passed; not applicable: antenna, rebuilt, levels, record
+   PASS scan shift: 16 chains, lengths 557 558, 8921 flops, every bit through
+   PASS M7 straps of build/grade/final/rename_unit.def: all 50 shapes of VDD, VSS as in build/eco/final/rename_unit.def
+   PASS insertion at SS: mean 217.8 ps against 219.9 ps, -2.1 ps, bound 10 ps
+   PASS insertion at TT: mean 164.9 ps against 165.5 ps, -0.6 ps, bound 10 ps
+   PASS insertion at FF: mean 135.4 ps against 135.4 ps, +0.0 ps, bound 10 ps
+   PASS strap_shifted rejected: FAIL M7 straps of build/grade/dropin/cases/strap_shifted.def: 2 shapes differ ...
+   PASS clock_root_buffer rejected at every corner
+   Verdict: EQUIVALENT (exit 0): ... (make grade-equivalence-final)
+
+Every figure of the three sign-off runs equals runs 016 and 017. The grade's ``faults`` check caught all five bad
+inputs of its own checks, the strap fault among them.
+
+The clone was then brought to commit 177e161, which adds documents, the hand-off scripts and the tools' procedure
+for the hand-off's timer. That procedure is an input of the ECO's stages, so ``make eco-final`` ran them again (2
+minutes) and gave the same final DEF. ``signoff run signoff/rename_unit_900.toml --release`` and ``make handoff``
+then started side by side on this build at 07:10; their results are added to this record when they end.
+
+Hand-off
+--------
+
+Running when this record was written.
+
+Not run in this record: ``--release`` on releases 1.0 and 1.1 (runs 013 and 016 made it on the same layouts).

@@ -16,8 +16,11 @@ register-file macros and about 52,000 standard cells. Three releases stand side 
 **Release 1.2** runs at 900 MHz, the chip's faster bin, in release 1.1's outline, pins, pin order, M7 supply straps
 and clock insertion delay, so nothing above the block changes but the clock. Its first layout (run 017, commit
 d712ba4) closed at 1,111 ps and passed a whole sign-off run (SIGNOFF PASS, 30 checks) with +46.9 ps of setup slack at
-SS and +6.7 ps of hold at FF. The release run that rebuilds all three releases from a fresh clone and signs them is
-recorded in run 018.
+SS and +6.7 ps of hold at FF. In the release run (run 018), from a fresh clone with an empty build folder, the three
+layouts were rebuilt byte for byte and `make signoff` at commit 6ff7cab gave SIGNOFF PASS for all three
+configurations (releases 1.0: 29 checks, 1.1: 30, 1.2: 30), with the project's checks, the grade's drop-in checks
+and their bad cases, and the three final equivalence proofs passing. `signoff run signoff/rename_unit_900.toml
+--release` and `make handoff` on that build were still running when this was written.
 
 **Release 1.1** adds, for each thread, a count of the cycles in the last finished epoch in which caps held the
 thread's waiting group back (configuration registers `0x48` and `0x49`, *Rename unit interface*, "Cap-bound
@@ -173,8 +176,9 @@ shared the machine.
 | `make test-checks`, `make handoff-cases` | each layout and hand-off check fed a bad input, which it must reject |
 
 To rebuild and re-sign the three releases from a clean checkout, link or create an empty `build/`, then run
-`make signoff THREADS=8`, `signoff run signoff/rename_unit_900.toml --release` and `make handoff`. The times are
-those of the release run (run 018). For one release alone, `make final`, `make eco-final` or `make grade-final`
+`make signoff THREADS=8` (in the release run 26 minutes to build the three layouts, then 220 minutes for the three
+sign-off runs of about an hour each with their checks), `signoff run signoff/rename_unit_900.toml --release` and
+`make handoff`. For one release alone, `make final`, `make eco-final` or `make grade-final`
 builds its layout and `signoff run signoff/rename_unit.toml`, `rename_unit_eco.toml` or `rename_unit_900.toml` signs
 it. The flow, the ECO and the grade repeat exactly at a pinned thread count, so the same commit gives the same
 layouts. Each sign-off configuration gives its tools five times their base time-out, because the timing audit of
@@ -216,8 +220,9 @@ Verilator, OpenROAD (pictures and hand-off parasitics), KLayout (GDS), Python 3,
 - Release 1.1 (cap-bound cycle counts as an ECO, with its own sign-off, hand-off and release run): closed in run 016,
   with the misses and weaknesses listed above. CI passed on a fresh clone of 6eaadbe with an empty environment in
   19 minutes (7 passed, 0 failed), with the patched design's function checks and the patched synthesis's proof.
-- Release 1.2 (the 900 MHz grade): the layout closed and signed off in run 017; the release run (run 018) is open
-  until it is recorded.
+- Release 1.2 (the 900 MHz grade): the layout closed and signed off in run 017, and `make signoff` gave SIGNOFF PASS
+  for all three releases in the release run (run 018); its `--release` run and hand-off are open until they are
+  recorded there.
 
 RTL freeze: the RTL was frozen at commit 296acb5 with `INT_RENAME_REGS` = 112. Two changes came since: the second
 review's allocation changes (854d73b) and slot-named error injection (4590b1f). The outline of a die twice as wide as

@@ -66,11 +66,53 @@ inputs of its own checks, the strap fault among them.
 The clone was then brought to commit 177e161, which adds documents, the hand-off scripts and the tools' procedure
 for the hand-off's timer. That procedure is an input of the ECO's stages, so ``make eco-final`` ran them again (2
 minutes) and gave the same final DEF. ``signoff run signoff/rename_unit_900.toml --release`` and ``make handoff``
-then started side by side on this build at 07:10; their results are added to this record when they end.
+then started side by side on this build at 07:10.
+
+``signoff run signoff/rename_unit_900.toml --release`` at commit 177e161, 64 minutes (07:10 to 08:14)::
+
+   PASS  frozen       4 of 4 items passed, 362 s
+   PASS  slack        36 of 36 items passed, 486 s
+   PASS  clocks       10 of 10 items passed, 3697 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 27 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rename_unit_900: 31 passed; not applicable: antenna, rebuilt, levels
 
 Hand-off
 --------
 
-Running when this record was written.
+The first ``make handoff`` stopped with "No rule to make target build/handoff/check/boundary_SS.log": make had read
+the grade's sign-off report as a prerequisite of the boundary checks when it started, and the ``--release`` run,
+which empties its folder first, removed it a moment later. ``make handoff-cases`` then ran and rejected all nine bad
+views. ``make handoff`` was run again at 07:44 (10 minutes) and passed, and once more after the ``--release`` run had
+written its report, so that the boundary checks also compare with sign-off's port figures::
 
-Not run in this record: ``--release`` on releases 1.0 and 1.1 (runs 013 and 016 made it on the same layouts).
+   PASS every pin of build/handoff/lef/rename_unit.lef equals build/handoff_1.1/lef/rename_unit.lef: name, direction, use, layers, shapes and order
+   PASS abstract of rename_unit: no removed layer, 1936 pins match the netlist and lie on their edges
+   PASS boundary timing of rename_unit at SS: the model with the stand-alone constraints lies within 6.0 ps of the block's own figures at every port
+   PASS shift constraints of rename_unit at SS: the stand-alone constraints are within 3.0 ps of the project's
+
+At SS, the model with the stand-alone constraints against the flat netlist and sign-off (ps)::
+
+   group     check        model        flat   diff    sign-off   diff
+   west_in   setup         60.2        59.3    0.9           -      -
+   west_in   hold          24.2        25.6   -1.4        25.6   -1.4
+   west_out  setup        148.6       150.6   -2.0       150.5   -1.9
+   east_in   setup         51.4        50.6    0.8           -      -
+   east_out  setup        165.7       167.6   -1.9           -      -
+   fill_out  setup        387.5       389.3   -1.8           -      -
+
+Port by port, the model lies from 2.5 ps below to 1.5 ps above the flat netlist at every corner, against 17.2 ps
+below and 5.8 ps above for the models handed over with release 1.1 (run 016). The clock reports give the flops' mean
+arrival as 217.8, 164.9 and 135.4 ps at SS, TT and FF, as the insertion check does. The manifest names commit 177e161
+and the grade's final DEF (``49fc3065...``).
+
+Not rerun: the first make handoff's failure is a race between two runs on one build, and the rule was left as it is;
+a hand-off made after sign-off, as here, does not meet it.
+
+.. image:: 017-grade-900.png
+
+The routed layout of release 1.2, the same as run 017's.
+
+Not run in this record: ``--release`` on releases 1.0 and 1.1 (runs 013 and 016 made it on the same layouts), and
+``make handoff`` of releases 1.0 and 1.1 (release 1.1's abstract was built for the pin comparison).

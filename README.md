@@ -19,8 +19,9 @@ d712ba4) closed at 1,111 ps and passed a whole sign-off run (SIGNOFF PASS, 30 ch
 SS and +6.7 ps of hold at FF. In the release run (run 018), from a fresh clone with an empty build folder, the three
 layouts were rebuilt byte for byte and `make signoff` at commit 6ff7cab gave SIGNOFF PASS for all three
 configurations (releases 1.0: 29 checks, 1.1: 30, 1.2: 30), with the project's checks, the grade's drop-in checks
-and their bad cases, and the three final equivalence proofs passing. `signoff run signoff/rename_unit_900.toml
---release` and `make handoff` on that build were still running when this was written.
+and their bad cases, and the three final equivalence proofs passing. At commit 177e161 `signoff run
+signoff/rename_unit_900.toml --release` gave SIGNOFF PASS with 31 checks and nothing open, and `make handoff` built
+the grade's views with every read-back check passing and the abstract's pins equal to release 1.1's.
 
 **Release 1.1** adds, for each thread, a count of the cycles in the last finished epoch in which caps held the
 thread's waiting group back (configuration registers `0x48` and `0x49`, *Rename unit interface*, "Cap-bound
@@ -56,7 +57,8 @@ history buffer east of the map), M6 and M7 straps, and the fill bands along the 
 ## Targets and results
 
 Release 1.2's figures come from run 017 (commit d712ba4; *Runs*, run 017 record): its whole sign-off run at
-1,111 ps, `make macro-paths` and the drop-in checks on that run's parasitics, and `make grade-checks`. Release 1.1's
+1,111 ps, `make macro-paths` and the drop-in checks on that run's parasitics, and `make grade-checks`. The release
+run 018 (commits 6ff7cab and 177e161) rebuilt the same layout and gave every sign-off figure again. Release 1.1's
 figures come from run 016. `runs/signoff.csv` holds every release's sign-off figures, and `signoff/pending` is empty.
 
 | target | limit (release 1.2) | release 1.2 (run 017) | release 1.1 (run 016) | from |
@@ -86,7 +88,7 @@ figures come from run 016. `runs/signoff.csv` holds every release's sign-off fig
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same | sign-off |
 | function | testbench, mutants, coverage | release 1.1's bench: 12 runs pass; mutants 30 of 30 (20 of 20 in control logic); lines 857 of 857, branches 263 of 263 | the same | sign-off |
 | equivalence | final netlist equal to its RTL | sign-off `equiv` against the grade's synthesis, `make grade-equivalence-final` against release 1.1's RTL | `equiv`, `make eco-equivalence-final` | sign-off, eqcheck |
-| own checks | each seen to fail on a bad input | 4 faults of the grade's checks caught in sign-off (the strap fault was added after run 017); `make grade-dropin-cases` rejects both drop-in cases | 4 of 4 | sign-off `faults`, make |
+| own checks | each seen to fail on a bad input | 5 of 5 faults of the grade's checks caught in sign-off (run 018); `make grade-dropin-cases` rejects both drop-in cases | 4 of 4 | sign-off `faults`, make |
 | power, TT | - | 36.83 mW (standard cells 17.34 mW) | 34.74 mW (16.34 mW) | sign-off |
 
 Figures marked as estimates rest on the register files' typical-only timing views or on the specification's macro
@@ -177,8 +179,9 @@ shared the machine.
 
 To rebuild and re-sign the three releases from a clean checkout, link or create an empty `build/`, then run
 `make signoff THREADS=8` (in the release run 26 minutes to build the three layouts, then 220 minutes for the three
-sign-off runs of about an hour each with their checks), `signoff run signoff/rename_unit_900.toml --release` and
-`make handoff`. For one release alone, `make final`, `make eco-final` or `make grade-final`
+sign-off runs of about an hour each with their checks), `signoff run signoff/rename_unit_900.toml --release` (about
+65 minutes) and `make handoff` (about 25 minutes). Run `make handoff` after the `--release` run, which empties its
+folder first: a hand-off running beside it loses the sign-off report that its boundary checks read. For one release alone, `make final`, `make eco-final` or `make grade-final`
 builds its layout and `signoff run signoff/rename_unit.toml`, `rename_unit_eco.toml` or `rename_unit_900.toml` signs
 it. The flow, the ECO and the grade repeat exactly at a pinned thread count, so the same commit gives the same
 layouts. Each sign-off configuration gives its tools five times their base time-out, because the timing audit of
@@ -220,9 +223,8 @@ Verilator, OpenROAD (pictures and hand-off parasitics), KLayout (GDS), Python 3,
 - Release 1.1 (cap-bound cycle counts as an ECO, with its own sign-off, hand-off and release run): closed in run 016,
   with the misses and weaknesses listed above. CI passed on a fresh clone of 6eaadbe with an empty environment in
   19 minutes (7 passed, 0 failed), with the patched design's function checks and the patched synthesis's proof.
-- Release 1.2 (the 900 MHz grade): the layout closed and signed off in run 017, and `make signoff` gave SIGNOFF PASS
-  for all three releases in the release run (run 018); its `--release` run and hand-off are open until they are
-  recorded there.
+- Release 1.2 (the 900 MHz grade, a drop-in for release 1.1 with its own layout, sign-off, drop-in checks, hand-off
+  and release run): closed in run 018, with the weaknesses listed above.
 
 RTL freeze: the RTL was frozen at commit 296acb5 with `INT_RENAME_REGS` = 112. Two changes came since: the second
 review's allocation changes (854d73b) and slot-named error injection (4590b1f). The outline of a die twice as wide as

@@ -93,4 +93,21 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] {
         $read_setup $read_hold $write_setup $write_hold]
 }
 puts $report [format "worst setup slack: reads %.1f ps, writes %.1f ps" $worst_read $worst_write]
+
+# SLACK FLOOR
+# Only with MACRO_PATH_MIN_SLACK (ps), so that reports without it read as before.
+set verdict ""
+if {[info exists ::env(MACRO_PATH_MIN_SLACK)]} {
+    set least $::env(MACRO_PATH_MIN_SLACK)
+    if {![string is double -strict $least] || $worst_read == inf || $worst_write == inf} {
+        set line "FAIL register-file paths: no reads or writes timed, or floor '$least' is not a number"
+        set verdict FAIL
+    } else {
+        set verdict [expr {$worst_read >= $least && $worst_write >= $least ? "PASS" : "FAIL"}]
+        set line [format "%s register-file reads %+.1f ps, writes %+.1f ps (at least %s)" $verdict $worst_read $worst_write $least]
+    }
+    puts $report $line
+    puts $line
+}
 close $report
+if {$verdict eq "FAIL"} { error "register-file paths under their slack floor" }

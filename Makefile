@@ -2,8 +2,9 @@ TOP := rename_unit
 # The RTL's own default, so that the netlist and the testbench build the same design.
 INT_RENAME_REGS ?= $(shell sed -n 's/.*parameter int INT_RENAME_REGS *= *\([0-9]*\).*/\1/p' rtl/rename_unit.sv)
 THREADS ?= 8
-# The release whose views make handoff builds: 1.2 (the 900 MHz grade), 1.1 or 1.0.
-HANDOFF_RELEASE ?= 1.2
+# The release whose views make handoff builds: 1.3 (the grade's power-recovered layout), 1.2 (the
+# 900 MHz grade), 1.1 or 1.0.
+HANDOFF_RELEASE ?= 1.3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
@@ -213,17 +214,28 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 picture: $(BUILD)/picture/$(TOP).png
 
 # SIGN-OFF
-# The whole sign-off run of each release, 1.0 on the final layout, 1.1 on the ECO's and 1.2 on the
-# grade's, each renewing its rows of runs/signoff.csv, and after each the project's own checks on
-# that layout. All of them always run, and any failing fails the target. The feed points follow the
-# grid of this build, since the outline moves with the netlist.
-signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS) signoff/power_sources.toml eco-final grade-final
-	signoff run signoff/$(TOP).toml -j $(THREADS) --record; status=$$?; \
+# The whole sign-off runs of the four releases go side by side, 1.0 on the final layout, 1.1 on the
+# ECO's, 1.2 on the grade's and 1.3 on the recovered layout, each in its own folder and renewing its
+# rows of runs/signoff.csv. Once all have ended, the project's checks follow one release at a time,
+# since the drop-in cases read other releases' sign-off folders. All of them always run, and any
+# failing fails the target. The feed points follow the grid of this build, since the outline moves
+# with the netlist.
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco $(TOP)_900 $(TOP)_900_recovery
+SIGNOFF_THREADS ?= 4
+SIGNOFF_LOGS := build/signoff_logs
+signoff: final $(FINAL)/$(TOP).png $(MACRO_POWER_VIEWS) signoff/power_sources.toml eco-final grade-final recovery-final
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) --record > $(SIGNOFF_LOGS)/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do echo "$$config: `grep -m1 '^SIGNOFF' $(SIGNOFF_LOGS)/$$config.log`"; done; \
 	$(MAKE) -k checks equivalence-final || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k eco-checks eco-equivalence-final || status=1; \
-	signoff run signoff/$(TOP)_900.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) -k grade-checks grade-dropin-checks grade-dropin-cases grade-equivalence-final || status=1; exit $$status
+	$(MAKE) -k grade-checks grade-dropin-checks grade-dropin-cases grade-equivalence-final || status=1; \
+	$(MAKE) -k recovery-checks recovery-dropin-checks recovery-dropin-cases recovery-equivalence-final || status=1; \
+	exit $$status
 
 # REGISTER-FILE PATHS
 # Clock arrival at each register file against the flops' mean, and its worst read and write paths,
@@ -242,6 +254,7 @@ clean-flow:
 	rm -rf $(BUILD)
 include eco/eco.mk
 include grade/grade.mk
+include recovery/recovery.mk
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION

@@ -203,10 +203,16 @@ dict for {inst buffer} $macro_buffers {
 close $report
 report_stage cts_tree $::env(RESULTS)/cts_tree.rpt
 
+# SCAN ORDER
+if {$scan_order eq "leaf"} {
+    source flow/scan_restitch.tcl
+    estimate_parasitics -placement
+}
+
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -20,7 +20,18 @@ report_stage global_route_before_repair $::env(RESULTS)/global_route_before_repa
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# POWER RECOVERY
+# Paths to and from the register files give up no slack: their views are typical only, so sign-off
+# may read less margin there than the layout shows.
+if {$power_recovery > 0} {
+    set kept [register_file_logic]
+    set_dont_touch $kept
+    repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+    unset_dont_touch $kept
+    puts "GRT power recovery left [llength $kept] cells on register-file paths as they were"
+}
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/congestion_after_repair.rpt
 check_placement -verbose

@@ -21,7 +21,8 @@ HANDOFF_SDCS := $(addprefix $(HANDOFF)/sdc/,$(notdir $(HANDOFF_SDC_FILES)))
 HANDOFF_STANDALONE_SDCS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_STACK := $(HANDOFF)/stack/make_stack.tcl $(addprefix $(HANDOFF)/stack/,$(notdir $(STACK_FILES)))
 HANDOFF_VIEWS := $(HANDOFF)/gds/$(TOP).gds $(HANDOFF)/netlist/$(TOP).v $(HANDOFF)/lef/$(TOP).lef \
-                 $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_STANDALONE_SDCS) $(HANDOFF_STACK)
+                 $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_STANDALONE_SDCS) $(HANDOFF_STACK) \
+                 $(HANDOFF_EXTRA_VIEWS)
 HANDOFF_CHECKS := $(HANDOFF)/check/lef.log \
                   $(foreach check,timing boundary shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/check/$(check)_$(corner).log))
 

@@ -151,6 +151,7 @@ set via_cut_pitch 0.078                ;# V6 cuts at least 45 nm apart
 # PLACEMENT
 set place_density 0.62
 set scan_chains 16
+set scan_order band                    ;# or leaf: chains ordered again by clock leaf once the tree stands
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree's trunks run. Every flop sits on a port path
@@ -164,6 +165,46 @@ set clock_max_slew 60
 set macro_clock_pins {rclk wclk}
 set setup_margin 15
 set hold_margin 10
+set hold_buffers {}                    ;# barred cells that hold repair alone may use
+
+proc repair_hold {} {
+    global hold_buffers hold_margin
+    if {[llength $hold_buffers]} { unset_dont_use $hold_buffers }
+    repair_timing -hold -hold_margin $hold_margin
+    if {[llength $hold_buffers]} { set_dont_use $hold_buffers }
+}
+
+# POWER RECOVERY
+set power_recovery 0                   ;# percent of the paths with slack that give it to power
+set power_recovery_margin 15           ;# setup slack in ps that recovery leaves at SS
+
+# The combinational cells between the register files and the registers on either side of them.
+proc register_file_logic {} {
+    set stops {SDFH* ICG* fakeregfile*}
+    set cells {}
+    set seen {}
+    set macros [get_cells -filter "ref_name =~ fakeregfile*"]
+    foreach {direction next} {input output output input} {
+        set pins [get_pins -of_objects $macros -filter "direction == $direction"]
+        while {[llength $pins]} {
+            set pin [lindex $pins end]
+            set pins [lrange $pins 0 end-1]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            foreach other [get_pins -quiet -of_objects $net -filter "direction == $next"] {
+                set cell [get_cells -of_objects $other]
+                set name [get_full_name $cell]
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                set master [get_property $cell ref_name]
+                if {[llength [lmap pattern $stops {expr {[string match $pattern $master] ? 1 : [continue]}}]]} continue
+                lappend cells $cell
+                lappend pins {*}[get_pins -of_objects $cell -filter "direction == $direction"]
+            }
+        }
+    }
+    return $cells
+}
 
 # ROUTING LAYERS
 set min_routing_layer M2

@@ -59,8 +59,10 @@ grade-check-insertion:
 # Release 1.1's layout with one VDD strap moved 0.576 um sideways, and its sign-off netlist and
 # parasitics with a buffer added ahead of the clock root, which delays every flop. Both checks
 # must reject them, the second at every corner.
-# Release 1.1's sign-off run, by default that of make signoff.
+# Release 1.1's sign-off run, by default that of make signoff, with its layout and constraints.
 DROPIN_CASE_SIGNOFF ?= build/signoff/$(TOP)_eco
+DROPIN_CASE_LAYOUT ?= $(ECO_FINAL)/$(TOP).def
+DROPIN_CASE_SDC ?= constraints/rename_unit_func.sdc
 DROPIN_CASES := $(DROPIN)/cases
 grade-dropin-cases: CHECKS = $(DROPIN)
 grade-dropin-cases:
@@ -75,8 +77,8 @@ grade-dropin-cases:
 	    --parasitics $(DROPIN_CASE_SIGNOFF)/parasitics --corners $(INSERTION_CORNERS) --out $(DROPIN_CASES)/clock_root_buffer
 	$(call check_rejects,clock_root_buffer,FAIL insertion at SS,\
 	    $(MAKE) --no-print-directory grade-check-insertion DROPIN=$(DROPIN_CASES)/insertion \
-	    INSERTION_SIGNOFF=$(DROPIN_CASE_SIGNOFF) INSERTION_LAYOUT=$(ECO_FINAL)/$(TOP).def \
+	    INSERTION_SIGNOFF=$(DROPIN_CASE_SIGNOFF) INSERTION_LAYOUT=$(DROPIN_CASE_LAYOUT) \
 	    INSERTION_NETLIST=$(DROPIN_CASES)/clock_root_buffer/final.v INSERTION_PARASITICS=$(DROPIN_CASES)/clock_root_buffer \
-	    INSERTION_SDC=constraints/rename_unit_func.sdc)
+	    INSERTION_SDC=$(DROPIN_CASE_SDC))
 	@test `grep -c "^FAIL insertion at" $(DROPIN_CASES)/clock_root_buffer.log` -eq $(words $(INSERTION_CORNERS)) \
 	    && echo "PASS clock_root_buffer rejected at every corner" || { echo "FAIL clock_root_buffer passed at a corner"; exit 1; }

@@ -20,6 +20,7 @@ BUFFER_CLASSES = (
     (r"(load_slew|wire|max_cap|max_length|fanout)\d+", "slew/cap repair buffers"),
     (r"(input|output)\d+", "port buffers"),
     (r"clkbuf_\w+|macro_clock\d+", "clock tree"),
+    (r"scan_out_inverter_\d+", "port buffers"),
 )
 BUFFER_MASTERS = re.compile(r"(BUF|INV|HB|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
 # Synthesis names (_123_, a tie's copies _123__4, or the RTL's own with its hierarchy), and logic

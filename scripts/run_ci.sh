@@ -23,10 +23,10 @@ step() {
 
 step function make ci-function
 step eco-function make ci-eco-function
-step grade-flow make grade-ci-flow
-step grade-equivalence make grade-equivalence
-step grade-early make grade-ci-early
-step grade-floorplan make grade-ci-floorplan
+step recovery-flow make recovery-ci-flow
+step recovery-equivalence make recovery-equivalence
+step recovery-early make recovery-ci-early
+step recovery-floorplan make recovery-ci-floorplan
 
 if [ -n "$failures" ]; then
   echo "failed steps:${failures}"

@@ -212,6 +212,7 @@ if {$scan_order eq "leaf"} {
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$power_recovery > 0} { recover_power CTS }
 repair_hold
 detailed_placement
 optimize_mirroring

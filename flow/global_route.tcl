@@ -22,15 +22,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 # POWER RECOVERY
-# Paths to and from the register files give up no slack: their views are typical only, so sign-off
-# may read less margin there than the layout shows.
-if {$power_recovery > 0} {
-    set kept [register_file_logic]
-    set_dont_touch $kept
-    repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
-    unset_dont_touch $kept
-    puts "GRT power recovery left [llength $kept] cells on register-file paths as they were"
-}
+if {$power_recovery > 0} { recover_power GRT }
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/congestion_after_repair.rpt

@@ -15,7 +15,7 @@ proc scan_loads {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }
@@ -234,7 +234,7 @@ while {[llength $drivers]} {
     set inputs {}
     foreach name $drivers {
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {$inst eq "NULL" || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
         set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
         set net [$output getNet]
         if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue

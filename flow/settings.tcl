@@ -177,6 +177,32 @@ proc repair_hold {} {
 # POWER RECOVERY
 set power_recovery 0                   ;# percent of the paths with slack that give it to power
 set power_recovery_margin 15           ;# setup slack in ps that recovery leaves at SS
+set register_file_recovery_margin ""   ;# the same on the register files' paths; none by default
+
+# Paths to and from the register files give up slack only down to their own margin: their views are
+# typical only, so sign-off may read less there than the layout shows. Spares stay dont_touch.
+proc recover_power {stage} {
+    global power_recovery power_recovery_margin register_file_recovery_margin
+    set kept [register_file_logic]
+    set_dont_touch $kept
+    repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+    unset_dont_touch $kept
+    puts "$stage power recovery left [llength $kept] cells on register-file paths at $power_recovery_margin ps"
+    if {$register_file_recovery_margin eq ""} return
+
+    set names {}
+    foreach cell $kept { dict set names [get_full_name $cell] 1 }
+    set others {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] || [dict exists $names [$inst getName]]} continue
+        lappend others [$inst getName]
+    }
+    set others [get_cells $others]
+    set_dont_touch $others
+    repair_timing -recover_power $power_recovery -setup_margin $register_file_recovery_margin
+    unset_dont_touch $others
+    puts "$stage power recovery on [llength $kept] register-file cells at $register_file_recovery_margin ps"
+}
 
 # The combinational cells between the register files and the registers on either side of them.
 proc register_file_logic {} {

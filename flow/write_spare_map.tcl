@@ -30,7 +30,7 @@ proc reaches_port {net port} {
         set driver [net_driver $net]
         if {$driver eq ""} { return "no driver on [$net getName]" }
         set master [[$driver getMaster] getName]
-        if {[string match INV* $master]} {
+        if {[regexp {^(INV|CKINV)} $master]} {
             incr inversions
         } elseif {![regexp {^(BUF|HB)} $master]} {
             return "[$driver getName] ($master) on [$net getName]"

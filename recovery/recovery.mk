@@ -65,12 +65,14 @@ recovery-final: $(RECOVERY_FINAL)/$(TOP).def $(RECOVERY_FINAL)/$(TOP).v $(RECOVE
 POWER_ACTIVITY ?= build/signoff/$(TOP)_900/activity/activity.tcl
 POWER_DB ?= $(RECOVERY)/global_route/global_route.odb
 POWER_REPORT ?= $(RECOVERY)/power_estimate.tsv
+POWER_PARASITICS ?= global_route
+POWER_SPEF ?=
 POWER_MACROS := --macro-mw fakeregfile_32x46=1.271 --macro-mw fakeregfile_64x64=2.118
 .PHONY: recovery-power-estimate
 recovery-power-estimate: $(MACRO_POWER_VIEWS)
 	$(call require,$(POWER_ACTIVITY) $(POWER_DB))
 	$(RECOVERY_ENV) THREADS=$(CHECKS_THREADS) INPUT_DB=$(POWER_DB) ACTIVITY=$(POWER_ACTIVITY) SDC=$(GRADE_FUNC_SDC) \
-	    PARASITICS=global_route MACRO_POWER_VIEWS="$(MACRO_POWER_VIEWS)" REPORT=$(POWER_REPORT) \
+	    PARASITICS=$(POWER_PARASITICS) SPEF=$(POWER_SPEF) MACRO_POWER_VIEWS="$(MACRO_POWER_VIEWS)" REPORT=$(POWER_REPORT) \
 	    $(PNR_RUN) flow/report_power_estimate.tcl > $(POWER_REPORT:.tsv=.log) 2>&1 || { tail -20 $(POWER_REPORT:.tsv=.log); exit 1; }
 	python3 scripts/power_by_class.py $(POWER_REPORT) $(POWER_MACROS)
 

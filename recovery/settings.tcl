@@ -26,4 +26,9 @@ set scan_order leaf
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # POWER RECOVERY
+# Sign-off read release 1.3's first layout 19 ps better at SS than the layout tool at global route
+# (+67.9 against +48.6 ps), so recovery may take slack down to 5 ps there. The register files' paths,
+# which must keep 65 ps in sign-off, stop at 85.
 set power_recovery 100
+set power_recovery_margin 5
+set register_file_recovery_margin 85

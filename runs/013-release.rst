@@ -1,8 +1,8 @@
 Run 013: release 1.0
 ====================
 
-The release run was made as a new user would make it: a fresh clone of commit 0b6d325 in a folder beside the
-shared documents, an empty build folder, an empty ``HOME``, and ``make signoff THREADS=8``. The flow took 8 minutes
+The release run was made as a new user would make it: a fresh clone of commit 0b6d325, an empty build
+folder, an empty ``HOME``, and ``make signoff THREADS=8``. The flow took 8 minutes
 from synthesis to GDS (14:01 to 14:09), the whole sign-off run with ``--record`` 66 minutes, and ``make checks``
 5 minutes more. The clone was then brought to commit d60f9c4, which adds only documents and the hand-off scripts,
 and ``signoff run signoff/rename_unit.toml --release`` ran on the same build in 49 minutes (15:24 to 16:13),

@@ -1,8 +1,7 @@
 Run 016: release 1.1
 ====================
 
-The release run was made as a new user would make it: a fresh clone of commit 60a78b2 beside the shared documents, an
-empty build folder, an empty ``HOME``, and ``make signoff THREADS=8``. It rebuilt release 1.0 from synthesis to GDS (8
+The release run was made as a new user would make it: a fresh clone of commit 60a78b2, an empty build folder, an empty ``HOME``, and ``make signoff THREADS=8``. It rebuilt release 1.0 from synthesis to GDS (8
 minutes, 20:00 to 20:09), synthesized the patched RTL, computed the netlist patch (1.5 minutes with its self-check) and
 ran the ECO stages to GDS and picture (20:15). It then signed release 1.0 (61 minutes) and ran its checks and final
 equivalence proof, signed the ECO (56 minutes) and ran its checks and proof: 144 minutes in all, with exit status 0.

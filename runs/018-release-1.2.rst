@@ -1,8 +1,7 @@
 Run 018: release 1.2
 ====================
 
-The release run was made as a new user would make it: a fresh clone of commit 9262f6a beside the shared documents
-and an empty build folder. The build came first, on its own, while run 017's sign-off was still using the machine:
+The release run was made as a new user would make it: a fresh clone of commit 9262f6a with an empty build folder. The build came first, on its own, while run 017's sign-off was still using the machine:
 ``make THREADS=8 final eco-final grade-final`` with an empty environment rebuilt all three layouts in 26 minutes
 (02:33 to 02:59). The clone was then brought to commit 6ff7cab, which adds only the grade's recorded figures, and
 ``make signoff THREADS=8`` with an empty ``HOME`` found every layout current by content and went straight to sign-off

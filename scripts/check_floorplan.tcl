@@ -219,7 +219,7 @@ proc loads_through_buffers {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }
@@ -268,7 +268,7 @@ if {$stage eq "placed"} {
             if {![$iterm isInputSignal]} continue
             incr readers
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] { if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] } }
             } elseif {[[$iterm getMTerm] getName] eq "SE"} {
                 incr enable_pins

@@ -366,6 +366,56 @@ each fixed in the plan before the grade's flow was written.
        of release 1.0's, which ``make signoff`` still runs.
      - CI on a fresh clone of 66f1a00: 6 steps passed in 21 minutes, with a sign-off run beside it (README)
 
+Release 1.3 review
+------------------
+
+The plan of release 1.3, power recovery and spare cells on the grade (*Rename unit plan*, "Release 1.3"), was read
+by a reader who had not written it, against the requirements, the locked limits of release 1.3 and the released
+project. The reading found five faults, each fixed in the plan before the flow of release 1.3 was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A hold margin cut from the 0.3 ps between the routed layout and sign-off would leave the worst FF endpoint
+       near -3.5 ps in sign-off, since the last hold repair runs at global route (+10.6, +7.0 and +6.7 ps at global
+       route, after detailed routing and in sign-off in run 017).
+     - high
+     - The 10 ps margin stays, and the savings come from cells: hold buffers and the scan order.
+     - The difference from global route to sign-off in the run record, and sign-off's hold at FF
+   * - P2
+     - Spare flops set dont_touch stop the tree builder, spare flops without scan stay outside the chains, and spares
+       added after stitching unbalance the chains (up to 574 flops against 557 and 558).
+     - high
+     - Spare flops are scan flops without dont_touch, joined to the clock port's net and to ``scan_enable`` before the
+       tree is built, and the re-stitch by clock leaf takes every scan flop, spares included.
+     - The clock tree stage, ``make check-scan-shift`` and the floorplan and scan check on release 1.3
+   * - P3
+     - Hold delay moved from the shared trunk onto the branches of the decode bits doubles the cells on about 230
+       bits.
+     - medium
+     - The delay stays on the trunk, built from hold buffers, and moves onto a branch only where a head entry fails
+       setup.
+     - ``make recovery-check-hold-cells``
+   * - P4
+     - Recovery sizing eats the register files' 65 ps margin, which sign-off does not look for.
+     - medium
+     - The register files' paths are held out of recovery, and a project check fails below 65 ps on reads and
+       writes on the release's sign-off parasitics.
+     - ``make recovery-check-macro-paths``, and its bad case on release 1.2 at a floor of 90 ps
+   * - P5
+     - Sign-off runs side by side race on each other's folders.
+     - medium
+     - Each run has a folder of its own, and the project's checks, whose cases read other releases' sign-off
+       folders, run one after another once all four runs have ended.
+     - The release record's ``make signoff``
+
 Risks
 -----
 

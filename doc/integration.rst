@@ -7,6 +7,44 @@ commit, flush and releases enter on the east edge, and the 600-bit L2-to-L1 fill
 south. The ports are specified in *Rename unit
 interface*, and the structure in *Rename unit plan*.
 
+Release 1.3
+-----------
+
+Release 1.3 is the grade's power-recovered layout, with spare cells for metal-only changes. It has release 1.2's
+function, clock and constraints, and a layout of its own made to drop into release 1.2's place, so nothing changes
+for the chip:
+
+* Outline, pins, pin layers and pin order are release 1.2's (sign-off's ``frozen`` check against release 1.2's final
+  DEF, and ``make handoff`` compares the abstract's pins with release 1.2's).
+* The M7 supply straps are release 1.2's shape for shape (``make recovery-check-straps``: all 50 shapes of ``VDD``
+  and ``VSS``).
+* The mean clock insertion at the flops stays within 10 ps of release 1.2's. On run 019's first signed layout it was
+  213.8, 162.6 and 134.0 ps at SS, TT and FF, against 217.8, 164.9 and 135.4 ps (``make recovery-check-insertion``).
+* The clock, the port budgets and mode ``shift`` are unchanged, and the scan chains keep their ports. They hold 561
+  or 562 flops each with the spare flops, so a load takes 562 shift cycles.
+* Power at TT on the workload was 36.00 mW on run 019's first signed layout, against 36.83 mW for release 1.2, and the
+  static IR drop 2.61% on VDD and 2.75% on VSS. The goal is 35.8 mW (see the README for the present figure).
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 32 spare groups on an 8 by 4 grid over the core, 448 cells in all. Each group has two NAND2x1,
+two NOR2x1, two INVx1, an AOI22x1, an OAI22x1, an XOR2x1, a BUFx2, two SDFHx1 scan flops and two TIELOx1, all RVT.
+The spare map (``spares/spare_map.csv`` among the views, written by ``flow/write_spare_map.tcl``) gives for each
+cell its group, function, master, instance, location, the nets that tie its inputs, and for the flops the clock, scan
+enable and scan input nets. Six groups sit off their grid points, next to the register files that cover them.
+
+* The gates' inputs are tied low and their outputs are open. Gates and ties are dont_touch.
+* The spare flops are clocked from the register tree like the other ungated flops, their SE is on the
+  ``scan_enable`` tree and their D is tied low. They are in the scan chains, so a flop brought into use is clocked and
+  tested already.
+
+A metal-only change uses them as follows: the change is written as a netlist patch on the routed database, each new
+gate takes a spare of its function from the nearest group, its inputs are taken off the group's tie net and joined to
+the nets of the change, and its output drives the new net. A new register takes a spare flop and moves its D from the
+tie net to the new logic. Only the nets whose pins changed may be routed again, so that the cells and the base layers
+stay as they are. No such change has been made on release 1.3 yet.
+
 Release 1.2
 -----------
 

@@ -1004,6 +1004,227 @@ The window is met, so it stays at 30 ps. The configuration request registers cam
 grade's tree balances gated and ungated flops to -0.3 and +1.7 ps of the flops' mean (release 1.1: -1.1 and +6.4 ps),
 and the tree builder's skew bound of 30 ps is the only useful skew the tree takes.
 
+Release 1.3
+-----------
+
+Release 1.3 is the grade's next layout and the one meant for the mask shop. It keeps release 1.2's function, outline,
+pins and pin order, M7 supply straps, port budgets and clock insertion delay, so it drops into release 1.2's place,
+and it spends less power and area on hold repair and carries spare cells for metal-only changes. The level is
+``rename_unit_900_recovery``, with the grade's constraints and a layout of its own built from the grade's netlist.
+There is no RTL change. We plan it from release 1.2's own layout (final DEF ``49fc3065``) and its sign-off run on
+the TT workload (run 017), measured with ``scripts/power_by_class.py`` and ``scripts/count_hold_cells.tcl``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off gives 36.83 mW, of which 19.49 mW are the register files' estimates and 17.34 mW the standard cells and the
+macros' own switching. The classes go by the names that the layout tool gives the cells it adds, and by master for
+the netlist's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - power (mW)
+     - area (um2)
+   * - logic, with remapped cells
+     - 43,408
+     - 3.80
+     - 4,593.8
+   * - slew and capacitance repair buffers
+     - 1,501
+     - 1.67
+     - 165.0
+   * - flops
+     - 8,921
+     - 4.78
+     - 3,251.9
+   * - clock tree, register-file leaves included
+     - 321
+     - 2.72
+     - 59.1
+   * - clock gates
+     - 390
+     - 0.37
+     - 150.1
+   * - setup-repair buffers
+     - 2,473
+     - 1.53
+     - 165.9
+   * - hold-repair buffers
+     - 4,885
+     - 1.37
+     - 405.8
+   * - port buffers
+     - 1,857
+     - 1.01
+     - 140.5
+   * - ties
+     - 702
+     - 0
+     - 30.7
+   * - register files' own switching
+     - 14
+     - 0.09
+     -
+   * - standard cells
+     - 64,458
+     - 17.24
+     - 8,962.8
+
+The architecture's split (logic 5.85 mW, clock tree 2.34 mW) counts the slew repair buffers and the register files'
+clock leaves (0.38 mW) as logic. The goal of 35.8 mW leaves 16.31 mW for the standard cells, 0.93 mW (5.4%) less
+than release 1.2.
+
+Hold repair
+~~~~~~~~~~~
+
+Release 1.2 has 4,885 hold cells in 2,351 groups, a group being the hold cells fed by one driver. All are BUFx2 and
+BUFx4, and chains run up to seven deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - sink
+     - cells
+     - groups
+   * - input buffer
+     - flop D
+     - 2,499
+     - 656
+   * - flop QN
+     - next flop SI
+     - 1,136
+     - 1,000
+   * - input port
+     - its input buffer
+     - 399
+     - 164
+   * - logic
+     - flop D
+     - 296
+     - 223
+   * - logic
+     - logic
+     - 158
+     - 153
+   * - input buffer
+     - flop D and logic
+     - 115
+     - 22
+   * - logic
+     - register-file input
+     - 100
+     - 28
+   * - flop QN
+     - logic
+     - 98
+     - 68
+   * - others
+     -
+     - 84
+     - 37
+
+The causes, and the fix for each:
+
+* Cells. The cell list bars ``*xp*``, which also bars the kit's hold buffers HB1xp67 to HB4xp67, so each chain is
+  built from BUFx2 (13 ps at FF) and BUFx4. HB4xp67 gives about 34 ps in a BUFx4's footprint. We free the four
+  hold buffers, in RVT, for hold repair alone (``hold_buffers``), and set the bar again after each hold repair,
+  so synthesis, design repair and setup repair keep the present list. The input chains of three to seven cells
+  should fall to one or two, which takes about 1,300 cells and 0.8 mW.
+* Inputs. An input bit that feeds both threads' queues reaches head and tail entries, and the tails are
+  hold-critical. The repair's shared delay on the trunk stays, now built from hold buffers. It would be split onto
+  a branch only where a head entry failed setup (design review, P3), and none did.
+* Scan. The chains snake east and west through bands of flops, while the tree clusters flops in two dimensions, so
+  3,888 of 8,905 hops cross from one leaf to another and about one in nine needs hold delay in mode ``shift``. Once
+  the tree is built, ``flow/scan_restitch.tcl`` orders every chain again by clock leaf, over every scan flop with the
+  spares, before any repair. The leaves are taken along one serpentine, 32 strips from north to south, alternately
+  east and west, so that each pair of strips returns to the scan pins, and the order is cut into 16 chains that
+  differ by one flop at most. We expect under 600 crossings, and most of the 1,136 cells to go.
+* Margin. The last hold repair runs at global route on estimated parasitics. In run 017 the worst FF hold went
+  from +10.6 ps there to +7.0 ps after detailed routing and +6.7 ps in sign-off, so the 10 ps margin is mostly
+  spent on the way (design review, P1). It stays, and the savings come from cells. The run record gives the
+  difference again for release 1.3.
+
+Hold cells are counted as the cells that hold repair adds. Hold repair also sizes existing buffers to hold buffers,
+which adds no cell: in run 019 it made 558 of the 932 input buffers hold buffers.
+
+Other power levers
+~~~~~~~~~~~~~~~~~~
+
+Each is judged at global route with ``make recovery-power-estimate``, the TT power of the workload's activity on the
+layout's estimated parasitics. On release 1.2 that estimate reads 3.7% over sign-off, nearly all of it in
+switching, since estimated wires are about 7% heavier. The goal therefore reads 36.45 mW at global route.
+
+* Recovery sizing. Sign-off kept +46.9 ps at SS on release 1.2, against +28.8 ps in the layout tool at global route,
+  so sign-off reads about 18 ps better. After setup repair at global route, ``repair_timing -recover_power`` gives
+  the slack above ``power_recovery_margin`` to power and area. The combinational cells between the register files
+  and the registers on either side are held out (``register_file_logic``), since the register files' views are
+  typical only and their paths must keep 65 ps at SS (design review, risks, and P4). ``make
+  recovery-check-macro-paths`` fails below that on the release's sign-off parasitics.
+* Clock tree. Leaf buffer sizes and levels follow the tree's slew bound. They are judged by the clock tree class.
+* Vt. SLVT stays where setup repair put it, 4.4% of cells, and costs leakage only (56 uW in all).
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 32 groups on an 8 by 4 grid over the core, placed by ``flow/spares.tcl`` after global placement.
+Each group holds two NAND2x1, two NOR2x1, two INVx1, an AOI22x1, an OAI22x1, an XOR2x1 and a BUFx2 in RVT, two
+SDFHx1 scan flops and two TIELOx1, 14 cells and 1.79 um2. In all that is 448 cells (0.85% of the cells) and
+57.4 um2. A grid point that falls on a register file or its halo moves to the nearest free row.
+
+* Gates and ties are dont_touch, every gate input is tied low, and every gate output is open.
+* Flops are not dont_touch, since that stops the tree builder. Their clock joins the clock port's net before the
+  tree is built, so the tree balances them with the other ungated flops, SE joins the nearest leaf of the
+  ``scan_enable`` tree, D is tied low, and the re-stitch puts them in the chains. A flop brought into use is then
+  clocked and tested already.
+* ``flow/write_spare_map.tcl`` writes the spare map from the routed layout (group, cell, master, instance, location,
+  tied nets), and fails if a spare is missing, a gate has lost its dont_touch or a tied input is not on a tie cell.
+  The map is a hand-off view.
+
+The project's checks see the spares as follows. Scan shift simulation runs through all 16 chains with the 64 spare
+flops in them. The four-state reset simulation sees the spare flops as flops without reset, as the rest of the
+netlist has them, and they drive only SI pins, so no control output can be unknown from them. The Vt check counts
+them as RVT cells. The utilization check reads the floorplan before the spares, and sign-off's cell area includes
+them. The floorplan and scan check traces the chains over every scan flop, spares included, and the scan enable
+tree reaches their SE pins.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.2
+   * - power at TT, workload
+     - at most 35.8 mW (specification's goal)
+     - 36.83 mW
+   * - cell area, spares included
+     - at most 8,850 um2 (specification's goal)
+     - 8,962.8 um2
+   * - hold cells
+     - at most 2,000 (``make recovery-check-hold-cells``)
+     - 4,885
+   * - spare cells
+     - about 1%, 32 groups, in the chains, balanced
+     - none
+   * - register-file paths at SS
+     - at least 65 ps on reads and writes
+     - +88.0 and +76.9 ps
+   * - drop-in
+     - pins, pin order, outline, M7 straps, insertion within 10 ps of 217.8, 164.9 and 135.4 ps, port window 30 ps
+     - reference
+   * - every limit of release 1.2
+     - setup at SS at 1,111 ps, hold, port budgets, Vt, IR, layers and straps, no router violations, DRC, LVS,
+       function
+     - passed
+
+The IR drop should fall with the power, from 2.85% on VSS.
+
 Names
 -----
 

@@ -196,6 +196,15 @@ figures.
      - 27
      - 0
      - 10,755 (54%)
+   * - 019
+     - 4f33a2f
+     - release 1.3, layout C: sign-off, SIGNOFF FAIL on the power goal alone (36.00 mW)
+     - +67.9
+     - 0
+     - +10.8
+     - 111
+     - 0
+     - 10,549 (53%)
 
 Records of the runs that decided something:
 
@@ -215,3 +224,4 @@ Records of the runs that decided something:
 * *Run 016: release 1.1*
 * *Run 017: the 900 MHz grade, first layout*
 * *Run 018: release 1.2*
+* *Run 019: release 1.3, first layouts*

@@ -62,7 +62,7 @@ $(HANDOFF)/lef/$(TOP).lef: $(HANDOFF_DB) flow/handoff_abstract.tcl flow/settings
 # PARASITICS
 # One extraction from the final DEF serves every corner, since the kit's rules hold one process model.
 # OpenROAD stands in for the layout tool here, whose extraction gave 16% more net capacitance than sign-off's.
-$(HANDOFF_SPEFS) &: $(HANDOFF_DEF) flow/handoff_extract.tcl flow/settings.tcl $(STACK_FILES)
+$(HANDOFF_SPEFS) &: $(HANDOFF_DEF) flow/handoff_extract.tcl flow/via_resistance.tcl flow/settings.tcl $(STACK_FILES)
 	@mkdir -p $(HANDOFF)/spef $(HANDOFF)/log
 	DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF)/spef/$(TOP).spef.new $(HANDOFF_RUN) openroad -exit flow/handoff_extract.tcl \
 	    > $(HANDOFF)/log/extract.log 2>&1 || { tail -20 $(HANDOFF)/log/extract.log; exit 1; }

@@ -15,12 +15,15 @@ $(RECOVERY)/synth/$(TOP).v: $(GRADE)/synth/$(TOP).v
 	cp $< $@
 
 # LAYOUT STAGES
-# Release 1.0's stage scripts with the spare cells after global placement, and the chains ordered
-# again by clock leaf in the clock tree stage.
-RECOVERY_LAYOUT_INPUTS := flow/settings.tcl $(RECOVERY_SETTINGS) flow/scan_restitch.tcl flow/write_spare_map.tcl $(GRADE_SDC_FILES)
+# Release 1.0's stage scripts with the spare cells after global placement, the chains ordered
+# again by clock leaf in the clock tree stage, and cells of the routed layout moved to a higher
+# threshold voltage where their slack allows.
+RECOVERY_LAYOUT_INPUTS := flow/settings.tcl $(RECOVERY_SETTINGS) flow/scan_restitch.tcl flow/write_spare_map.tcl flow/via_resistance.tcl \
+                          $(GRADE_SDC_FILES)
 RECOVERY_ENV := FUNC_SDC=$(GRADE_FUNC_SDC) GRADE_SETTINGS=$(RECOVERY_SETTINGS)
 RECOVERY_CHAIN := scan_swap:floorplan pdn:scan_swap place_initial:pdn scan_stitch:place_initial global_place:scan_stitch \
-                  spares:global_place detail_place:spares cts:detail_place global_route:cts detail_route:global_route
+                  spares:global_place detail_place:spares cts:detail_place global_route:cts detail_route:global_route \
+                  vt_swap:detail_route
 $(eval $(call layout_stage,floorplan,$(RECOVERY)/synth/$(TOP).v,$(RECOVERY),$(RECOVERY_LAYOUT_INPUTS),$(RECOVERY_ENV)))
 $(foreach pair,$(RECOVERY_CHAIN),$(eval $(call layout_stage,$(call stage_of,$(pair)),$(call start_db,$(RECOVERY),$(pair)),$(RECOVERY),$(RECOVERY_LAYOUT_INPUTS),$(RECOVERY_ENV))))
 
@@ -29,16 +32,18 @@ recovery-place: $(RECOVERY)/detail_place/detail_place.odb
 	@cat $(RECOVERY)/detail_place/detail_place.rpt
 recovery-cts: $(RECOVERY)/cts/cts.odb
 	@head -4 $(RECOVERY)/cts/cts.rpt
-recovery-route: $(RECOVERY)/detail_route/detail_route.odb
+recovery-route: $(RECOVERY)/vt_swap/vt_swap.odb
 	@head -4 $(RECOVERY)/detail_route/detail_route.rpt
 	@grep "^router violations" $(RECOVERY)/detail_route/detail_route.rpt
+	@head -4 $(RECOVERY)/vt_swap/vt_swap.rpt
+	@grep "^swapped" $(RECOVERY)/vt_swap/vt_swap.rpt
 
 # FINAL VIEWS
-$(RECOVERY)/stamps/final: $(RECOVERY)/detail_route/detail_route.odb flow/finish.tcl $(RECOVERY_LAYOUT_INPUTS) FORCE
+$(RECOVERY)/stamps/final: $(RECOVERY)/vt_swap/vt_swap.odb flow/finish.tcl $(RECOVERY_LAYOUT_INPUTS) FORCE
 	$(stamp)
 $(RECOVERY_FINAL)/$(TOP).def $(RECOVERY_FINAL)/$(TOP).v &: $(RECOVERY)/stamps/final
 	@mkdir -p $(RECOVERY_FINAL)
-	$(RECOVERY_ENV) INPUT_DB=$(RECOVERY)/detail_route/detail_route.odb RESULTS=$(RECOVERY_FINAL) $(PNR_RUN) flow/finish.tcl \
+	$(RECOVERY_ENV) INPUT_DB=$(RECOVERY)/vt_swap/vt_swap.odb RESULTS=$(RECOVERY_FINAL) $(PNR_RUN) flow/finish.tcl \
 	    > $(RECOVERY_FINAL)/finish.log 2>&1 || { tail -20 $(RECOVERY_FINAL)/finish.log; exit 1; }
 $(RECOVERY)/stamps/gds: $(RECOVERY_FINAL)/$(TOP).def scripts/merge_gds.py $(STACK_FILES) FORCE
 	$(stamp)
@@ -50,11 +55,11 @@ $(RECOVERY)/stamps/picture: $(RECOVERY_FINAL)/$(TOP).def flow/picture.tcl FORCE
 $(RECOVERY_FINAL)/$(TOP).png: $(RECOVERY)/stamps/picture
 	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(RECOVERY_FINAL)/$(TOP).def PICTURE=$(abspath $@) PICTURE_SPARES=1 \
 	    openroad -exit flow/picture.tcl > $(RECOVERY_FINAL)/picture.log 2>&1 || { tail -20 $(RECOVERY_FINAL)/picture.log; exit 1; }
-$(RECOVERY)/stamps/spare_map: $(RECOVERY)/detail_route/detail_route.odb flow/write_spare_map.tcl $(RECOVERY_LAYOUT_INPUTS) FORCE
+$(RECOVERY)/stamps/spare_map: $(RECOVERY)/vt_swap/vt_swap.odb flow/write_spare_map.tcl $(RECOVERY_LAYOUT_INPUTS) FORCE
 	$(stamp)
 $(RECOVERY_FINAL)/spare_map.csv: $(RECOVERY)/stamps/spare_map
 	@mkdir -p $(RECOVERY_FINAL)
-	$(RECOVERY_ENV) INPUT_DB=$(RECOVERY)/detail_route/detail_route.odb MAP=$@ $(PNR_RUN) flow/write_spare_map.tcl \
+	$(RECOVERY_ENV) INPUT_DB=$(RECOVERY)/vt_swap/vt_swap.odb MAP=$@ $(PNR_RUN) flow/write_spare_map.tcl \
 	    > $(RECOVERY_FINAL)/spare_map.log 2>&1 || { tail -20 $(RECOVERY_FINAL)/spare_map.log; exit 1; }
 recovery-final: $(RECOVERY_FINAL)/$(TOP).def $(RECOVERY_FINAL)/$(TOP).v $(RECOVERY_FINAL)/$(TOP).gds $(RECOVERY_FINAL)/$(TOP).png \
     $(RECOVERY_FINAL)/spare_map.csv
@@ -82,7 +87,7 @@ RECOVERY_CHECKS := $(RECOVERY)/checks
 RECOVERY_CHECK_SETTINGS = CHECKS=$(RECOVERY_CHECKS) CHECKS_FLOW=$(RECOVERY) CHECK_RTL="$(GRADE_RTL_FILES)" \
     CHECK_BENCH="$(ECO_BENCH_FILES)" SCAN_NETLIST=$(RECOVERY_FINAL)/$(TOP).v SCAN_REPORT=$(RECOVERY)/cts/scan_chains.rpt \
     XPROP_NETLIST=$(RECOVERY_FINAL)/$(TOP).v
-RECOVERY_DB ?= $(RECOVERY)/detail_route/detail_route.odb
+RECOVERY_DB ?= $(RECOVERY)/vt_swap/vt_swap.odb
 .PHONY: recovery-checks recovery-check-floorplan recovery-check-hold-cells recovery-check-macro-paths
 recovery-checks: recovery-check-floorplan recovery-check-hold-cells recovery-check-macro-paths
 	$(MAKE) -k checks $(RECOVERY_CHECK_SETTINGS)
@@ -192,7 +197,7 @@ recovery-ci-floorplan: $(RECOVERY_PLACED_DB)
 # make handoff builds release 1.3's views from its routed database, with the grade's constraints,
 # and the spare map. Release 1.2's abstract is built beside them, and the pins of the two must be equal.
 ifeq ($(HANDOFF_RELEASE),1.3)
-HANDOFF_DB ?= $(RECOVERY)/detail_route/detail_route.odb
+HANDOFF_DB ?= $(RECOVERY)/vt_swap/vt_swap.odb
 HANDOFF_GDS ?= $(RECOVERY_FINAL)/$(TOP).gds
 HANDOFF_NETLIST ?= $(RECOVERY_FINAL)/$(TOP).v
 HANDOFF_DEF ?= $(RECOVERY_FINAL)/$(TOP).def

@@ -32,3 +32,11 @@ set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 set power_recovery 100
 set power_recovery_margin 5
 set register_file_recovery_margin 85
+
+# THRESHOLD VOLTAGE
+# On the routed layout, a cell of the logic moves to a higher threshold voltage where the paths
+# through it keep this much setup slack at SS; a cell of the same footprint draws less internal
+# power as well as less leakage (RVT against LVT: about 15% less for a flop, 20 to 50% for gates).
+set vt_swap_setup_margin 10            ;# ps at SS, on the routed layout's extraction
+set vt_swap_hold_margin 10             ;# ps at FF, or no worse than before
+set vt_swap_max_slew 120               ;# ps at SS at the cell's output, or no worse than before

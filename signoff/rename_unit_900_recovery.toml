@@ -80,17 +80,17 @@ needs = ["build/recovery/final/rename_unit.v"]
 
 [[fault]]
 name = "recovery_chain_break"
-build = "make plant-layout-fault FAULT=chain_break FAULT_DB=build/recovery/detail_route/detail_route.odb"
+build = "make plant-layout-fault FAULT=chain_break FAULT_DB=build/recovery/vt_swap/vt_swap.odb"
 command = "make recovery-check-floorplan"
 says = "breaks after"
-needs = ["build/recovery/detail_route/detail_route.odb", "build/recovery/scan_swap/scan_swap.odb"]
+needs = ["build/recovery/vt_swap/vt_swap.odb", "build/recovery/scan_swap/scan_swap.odb"]
 
 [[fault]]
 name = "recovery_scan_shift_break"
-build = "make plant-layout-fault FAULT=chain_break FAULT_DB=build/recovery/detail_route/detail_route.odb"
-command = "make check-scan-shift CHECKS=build/recovery/checks SCAN_DB=build/recovery/detail_route/detail_route.odb SCAN_REPORT=build/recovery/cts/scan_chains.rpt"
+build = "make plant-layout-fault FAULT=chain_break FAULT_DB=build/recovery/vt_swap/vt_swap.odb"
+command = "make check-scan-shift CHECKS=build/recovery/checks SCAN_DB=build/recovery/vt_swap/vt_swap.odb SCAN_REPORT=build/recovery/cts/scan_chains.rpt"
 says = "BROKEN no delay up to"
-needs = ["build/recovery/detail_route/detail_route.odb", "build/recovery/cts/scan_chains.rpt"]
+needs = ["build/recovery/vt_swap/vt_swap.odb", "build/recovery/cts/scan_chains.rpt"]
 
 [[fault]]
 name = "recovery_strap_shifted"

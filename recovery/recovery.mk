@@ -143,7 +143,8 @@ recovery-check-insertion:
 # release 1.2, which holds 4,885 hold cells and keeps under 90 ps on the register files; and the
 # spare map of release 1.3 with a spare missing, one without dont_touch, one input on a net that is no
 # tie and a spare flop behind a clock gate.
-# $(1) fault of tests/cases/spare_fault.tcl, $(2) what the map must say of it
+# $(1) fault of tests/cases/spare_fault.tcl, $(2) what the map must say of it, with any character
+# where the case's name has an underscore (grep reads it as a pattern)
 SPARE_CASES := spare_missing:spare_g05_xor2_0_is_missing spare_touchable:spare_g12_nand2_1_has_lost_dont_touch \
     spare_untied:spare_g20_aoi22_0/B2_is_not_tied_low spare_gated_clock:spare_g30_flop_1/CLK_does_not_reach_clk
 define spare_case
@@ -160,7 +161,7 @@ recovery-dropin-cases:
 	$(call check_rejects,hold_cells_release_1.2,FAIL hold cells .* over the limit $(HOLD_CELL_LIMIT),\
 	    THREADS=$(CHECKS_THREADS) INPUT_DB=$(GRADE)/detail_route/detail_route.odb HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) \
 	    REPORT=$(RECOVERY_DROPIN)/cases/hold_cells_release_1.2.rpt $(PNR_RUN) scripts/count_hold_cells.tcl)
-	$(foreach case,$(SPARE_CASES),$(call spare_case,$(firstword $(subst :, ,$(case))),$(subst _, ,$(lastword $(subst :, ,$(case))))))
+	$(foreach case,$(SPARE_CASES),$(call spare_case,$(firstword $(subst :, ,$(case))),$(subst _,.,$(lastword $(subst :, ,$(case))))))
 	$(call check_rejects,macro_paths_under_90,FAIL register-file,\
 	    $(MAKE) --no-print-directory macro-paths SIGNOFF_OUT=build/signoff/$(TOP)_900 \
 	    MACRO_PATHS_REPORT=$(RECOVERY_DROPIN)/cases/macro_paths_SS.rpt MACRO_PATH_MIN_SLACK=90)

@@ -32,18 +32,18 @@ rename_unit_900,wire_length_um,624446
 rename_unit_900_recovery,bench_rename_latency_cycles,2
 rename_unit_900_recovery,bench_restore_latency_cycles,3
 rename_unit_900_recovery,bench_uops_per_cycle,4
-rename_unit_900_recovery,cell_area_um2,8757
+rename_unit_900_recovery,cell_area_um2,8763.8
 rename_unit_900_recovery,core_area_um2,19849.9
 rename_unit_900_recovery,die_area_um2,21164.5
 rename_unit_900_recovery,excepted_endpoints,0
 rename_unit_900_recovery,exceptions,1
-rename_unit_900_recovery,hold_slack_ns,0.010813
+rename_unit_900_recovery,hold_slack_ns,0.010992
 rename_unit_900_recovery,period_ns,1.111
-rename_unit_900_recovery,power_mw,36.0018
-rename_unit_900_recovery,setup_slack_ns,0.067877
+rename_unit_900_recovery,power_mw,35.7411
+rename_unit_900_recovery,setup_slack_ns,0.009836
 rename_unit_900_recovery,synth_cells,52621
 rename_unit_900_recovery,timed_endpoints,49505
-rename_unit_900_recovery,wire_length_um,633483
+rename_unit_900_recovery,wire_length_um,625132
 rename_unit_eco,bench_rename_latency_cycles,2
 rename_unit_eco,bench_restore_latency_cycles,3
 rename_unit_eco,bench_uops_per_cycle,4

@@ -406,8 +406,9 @@ project. The reading found five faults, each fixed in the plan before the flow o
    * - P4
      - Recovery sizing eats the register files' 65 ps margin, which sign-off does not look for.
      - medium
-     - The register files' paths are held out of recovery, and a project check fails below 65 ps on reads and
-       writes on the release's sign-off parasitics.
+     - The register files' paths are held out of recovery, the threshold-voltage stage after routing keeps 85 ps on
+       them and on the flops at their ends, and a project check fails below 65 ps on reads and writes on the
+       release's sign-off parasitics.
      - ``make recovery-check-macro-paths``, and its bad case on release 1.2 at a floor of 90 ps
    * - P5
      - Sign-off runs side by side race on each other's folders.

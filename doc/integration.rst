@@ -2,7 +2,7 @@ Rename unit integration notes
 =============================
 
 The rename unit is one hardened block, ``rename_unit``, placed once per core. It is built on ASAP7 with the metal
-stack cut to M7. Release 1.2 runs at 900 MHz (1,111 ps), and releases 1.0 and 1.1 at 850 MHz (1,176 ps). Decode and configuration enter on the west edge, dispatch leaves and
+stack cut to M7. Releases 1.2 and 1.3 run at 900 MHz (1,111 ps), and releases 1.0 and 1.1 at 850 MHz (1,176 ps). Decode and configuration enter on the west edge, dispatch leaves and
 commit, flush and releases enter on the east edge, and the 600-bit L2-to-L1 fill bus passes through from north to
 south. The ports are specified in *Rename unit
 interface*, and the structure in *Rename unit plan*.
@@ -18,12 +18,17 @@ for the chip:
   DEF, and ``make handoff`` compares the abstract's pins with release 1.2's).
 * The M7 supply straps are release 1.2's shape for shape (``make recovery-check-straps``: all 50 shapes of ``VDD``
   and ``VSS``).
-* The mean clock insertion at the flops stays within 10 ps of release 1.2's. On run 019's first signed layout it was
-  213.8, 162.6 and 134.0 ps at SS, TT and FF, against 217.8, 164.9 and 135.4 ps (``make recovery-check-insertion``).
+* The mean clock insertion at the flops stays within 10 ps of release 1.2's: 214.1, 162.8 and 134.2 ps at SS, TT and FF on the
+  released layout's sign-off parasitics (run 020), against 217.8, 164.9 and 135.4 ps (``make
+  recovery-check-insertion``).
 * The clock, the port budgets and mode ``shift`` are unchanged, and the scan chains keep their ports. They hold 561
   or 562 flops each with the spare flops, so a load takes 562 shift cycles.
-* Power at TT on the workload was 36.00 mW on run 019's first signed layout, against 36.83 mW for release 1.2, and the
-  static IR drop 2.61% on VDD and 2.75% on VSS. The goal is 35.8 mW (see the README for the present figure).
+* Power at TT on the workload is 35.741 mW (run 020), against 36.826 mW for release 1.2, with the register files at
+  the specification's estimates, and the static IR drop 2.61% on VDD and 2.74% on VSS (release 1.2: 2.64% and 2.85%). The standard cells take 16.25 mW, of which 4.80 mW
+  are the flops and 2.88 mW the clock tree.
+* Cells of the logic were moved to a higher threshold voltage after routing, in the same footprints. The Vt mix is
+  1.6% SLVT (release 1.2: 4.4%); the clock gates and the clock tree keep their threshold voltages, so the tree's
+  delays are the built tree's.
 
 Spare cells
 ~~~~~~~~~~~
@@ -43,7 +48,9 @@ A metal-only change uses them as follows: the change is written as a netlist pat
 gate takes a spare of its function from the nearest group, its inputs are taken off the group's tie net and joined to
 the nets of the change, and its output drives the new net. A new register takes a spare flop and moves its D from the
 tie net to the new logic. Only the nets whose pins changed may be routed again, so that the cells and the base layers
-stay as they are. No such change has been made on release 1.3 yet.
+stay as they are. No such change has been made on release 1.3 yet. The threshold-voltage stage gave the slack of
+the logic to power, so the layout keeps +9.8 ps of setup at SS in sign-off (run 020): a change on a path near that
+figure needs its timing read before it is made, and may take an RVT cell back to LVT in the same footprint.
 
 Release 1.2
 -----------

@@ -1165,7 +1165,16 @@ switching, since estimated wires are about 7% heavier. The goal therefore reads 
   typical only and their paths must keep 65 ps at SS (design review, risks, and P4). ``make
   recovery-check-macro-paths`` fails below that on the release's sign-off parasitics.
 * Clock tree. Leaf buffer sizes and levels follow the tree's slew bound. They are judged by the clock tree class.
-* Vt. SLVT stays where setup repair put it, 4.4% of cells, and costs leakage only (56 uW in all).
+* Vt. We first took SLVT and LVT to cost leakage only (56 uW in all), and left them where synthesis and setup repair
+  put them. The kit's TT Liberty tables say otherwise: a cell's internal energy falls with its threshold voltage as
+  well, by about 15% from an LVT to an RVT flop, 20% for a BUFx2, 40 to 50% for an inverter or a NAND2, and SLVT
+  takes about twice LVT's. Of release 1.3's cells about 4,600 in the netlist are LVT or SLVT, and the repair buffers
+  added to them. A stage after detailed routing (``flow/vt_swap.tcl``) therefore moves each logic cell to RVT, or an
+  SLVT cell to LVT, where every path through it keeps ``vt_swap_setup_margin`` (10 ps) at SS on the router's
+  extraction, 85 ps on the register files' paths and at the flops at their ends, with hold at FF and its output slew
+  no worse. The cells keep their footprint, pins and wires, so no net is routed again; only the fillers are placed
+  again, since a gap takes its neighbours' threshold voltage. The clock tree, the clock gates and the spares stay as
+  they are, so the insertion delay is the tree's.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1224,6 +1233,65 @@ Targets
      - passed
 
 The IR drop should fall with the power, from 2.85% on VSS.
+
+Measured
+~~~~~~~~
+
+From the release run of release 1.3 (run 020, flow of commit 8eac1b6, final DEF ``24f37036``), against the plan
+above and release 1.2 (run 017):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - release 1.3
+     - release 1.2
+   * - power at TT, workload
+     - at most 35.8 mW
+     - 35.741 mW
+     - 36.826 mW
+   * - standard cells, with the register files' switching
+     - at most 16.31 mW
+     - 16.25 mW
+     - 17.34 mW
+   * - hold-repair buffers
+     - about 0.8 mW less
+     - 0.39 mW
+     - 1.37 mW
+   * - hold cells
+     - at most 2,000
+     - 1,966, of them 1,068 from input buffers to D and 78 on QN-to-SI hops
+     - 4,885, of them 2,499 and 1,136
+   * - leaf-crossing scan hops
+     - under 600
+     - 566 of 8,969 (run 019)
+     - 3,888 of 8,905
+   * - cell area, spares included
+     - at most 8,850 um2
+     - 8,763.8 um2
+     - 8,962.8 um2
+   * - setup at SS, sign-off
+     - not negative
+     - +9.8 ps
+     - +46.9 ps
+   * - hold at FF, sign-off
+     - not negative
+     - +11.0 ps
+     - +6.7 ps
+   * - cells moved to a higher threshold voltage after routing
+     - not planned at first
+     - 4,498 (712 SLVT and 3,303 LVT to RVT, 483 SLVT to LVT), 0.108 mW
+     - none
+   * - static IR drop
+     - below 2.85%
+     - 2.61% and 2.74%
+     - 2.64% and 2.85%
+
+Hold repair and the re-stitch gave what the plan expected of them, and the spare flops with the tree that reaches
+them took back about 0.23 mW (run 019). Power recovery in the tree stage and the threshold-voltage stage then met the goal by
+0.06 mW. The slack that these gave to power is gone from the layout: release 1.3 keeps +9.8 ps at SS, against
+release 1.2's +46.9 ps.
 
 Names
 -----

@@ -19,7 +19,9 @@ the incremental global route's congestion report lists, run 014's timing is the 
 sign-off's. Run 017 is the first layout of the 900 MHz grade (release 1.2), made by the
 flow from synthesis in the working build folder, with sign-off's figures at 1,111 ps. Run 018, the release run of
 release 1.2, rebuilt all three releases from an empty build folder in a fresh clone; its row gives the grade's
-figures.
+figures. Run 019 gives sign-off's figures for release 1.3's first signed layout, made in the working build folder.
+Run 020, the release run of release 1.3, rebuilt all four releases in a fresh clone with an empty build folder; its
+row gives release 1.3's sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +207,15 @@ figures.
      - 111
      - 0
      - 10,549 (53%)
+   * - 020
+     - 8eac1b6, 0d6916b
+     - release 1.3: layout D with the threshold-voltage stage, all four releases rebuilt and signed (SIGNOFF PASS for each, and with ``--release``; hand-off boundary check missed by 0.2 ps)
+     - +9.8
+     - 0
+     - +11.0
+     - 9
+     - 0
+     - 10,556 (53%)
 
 Records of the runs that decided something:
 
@@ -225,3 +236,4 @@ Records of the runs that decided something:
 * *Run 017: the 900 MHz grade, first layout*
 * *Run 018: release 1.2*
 * *Run 019: release 1.3, first layouts*
+* *Run 020: release 1.3*

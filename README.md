@@ -5,13 +5,30 @@ thread's share of the core's resources under caps that a cap controller moves be
 banked free lists, a history buffer and a checkpoint store of twelve register files restore the map after a
 mispredicted branch or a thread flush. The 600-bit L2-to-L1 fill bus crosses the block from north to south through
 two register stages. The block is hardened as one partition on ASAP7 with the metal stack cut to M7, with 14
-register-file macros and about 52,000 standard cells. Three releases stand side by side:
+register-file macros and about 52,000 standard cells. Four releases stand side by side:
 
 | release | clock | what it is | built by |
 |---|---|---|---|
+| 1.3 | 900 MHz (1,111 ps) | release 1.2 laid out again with less power in hold repair and 32 groups of spare cells, as a drop-in for release 1.2 | `make recovery-final` |
 | 1.2 | 900 MHz (1,111 ps) | the faster grade of release 1.1: its function in a new layout that drops into release 1.1's place | `make grade-final` |
 | 1.1 | 850 MHz (1,176 ps) | release 1.0 with per-thread cap-bound cycle counts, made as an ECO on release 1.0's routed layout | `make eco-final` |
 | 1.0 | 850 MHz (1,176 ps) | the first release | `make final` |
+
+**Release 1.3** is the grade's layout for the mask shop: release 1.2's function, outline, pins, pin order, M7 supply
+straps, port budgets and clock insertion delay, so it drops into release 1.2's place, with hold repair built from the
+kit's hold buffers, the scan chains ordered by clock leaf once the tree is built, slack given to power outside the
+register files' paths, the logic moved to a higher threshold voltage where its slack allows, and 448 spare cells for
+metal-only changes. In the release run (run 020), from a fresh clone with an empty build folder and an empty `HOME`,
+`make signoff` at commit 0d6916b gave SIGNOFF PASS for all four configurations (releases 1.0: 29 checks, 1.1: 30,
+1.2: 30, 1.3: 30), with every release's checks, the drop-in checks against release 1.2 and the four final
+equivalence proofs passing. Only release 1.3's bad cases failed there, on the case runner's own expected text (the
+spare map had rejected its case); with that mended (commit 3fcf39a) `make recovery-dropin-cases` rejected all nine
+cases in the same clone. At commit cf33767 `signoff run signoff/rename_unit_900_recovery.toml --release` gave SIGNOFF
+PASS with 31 checks and nothing open, and `make handoff` built release 1.3's views but failed one read-back check: at SS the boundary model of the
+east outputs lies 6.2 ps below sign-off's figure, against a bound of 6 ps (within 3.4 ps of the flat netlist at every
+port; see Open items). Power at TT on the workload is 35.741 mW against the goal of at most
+35.8 mW (release 1.2: 36.826 mW), cell area 8,763.8 um2 against at most 8,850 um2 (8,962.8 um2), and hold cells 1,966
+against 4,885. Two layouts before it missed the power goal (run 019: 36.002 mW; run 020: 35.848 mW).
 
 **Release 1.2** runs at 900 MHz, the chip's faster bin, in release 1.1's outline, pins, pin order, M7 supply straps
 and clock insertion delay, so nothing above the block changes but the clock. Its first layout (run 017, commit
@@ -27,16 +44,46 @@ the grade's views with every read-back check passing and the abstract's pins equ
 thread's waiting group back (configuration registers `0x48` and `0x49`, *Rename unit interface*, "Cap-bound
 cycles"). It was signed off in run 016: `make signoff` at commit 60a78b2 and `signoff run
 signoff/rename_unit_eco.toml --release` at commit 37dcfd9 gave SIGNOFF PASS from a fresh clone.
-**Release 1.0** was signed off in run 013. `make` still rebuilds the final DEFs of releases 1.0 and 1.1 byte for byte
-(SHA-256 `bc00754d...` and `8b8e0900...`, run 016 and the release run of the grade).
+**Release 1.0** was signed off in run 013. `make` still rebuilds the final DEFs of releases 1.0, 1.1 and 1.2 byte for
+byte (SHA-256 `bc00754d...`, `8b8e0900...` and `49fc3065...`, runs 016, 018 and 020).
 
-![Routed layout of release 1.2](doc/rename_unit.png)
+![Routed layout of release 1.3](doc/rename_unit.png)
 
-The routed layout of release 1.2 (run 017), drawn by `flow/picture.tcl` and reduced to 800 pixels: standard cells in
-grey, the register files as black outlines (the checkpoint spine west of the middle with its outer west column, the
-history buffer east of the map), M6 and M7 straps, and the fill bands along the north and south edges.
+The routed layout of release 1.3 (run 020), drawn by `flow/picture.tcl` and reduced to 800 pixels: standard cells in
+grey, the 32 spare groups as short yellow rows in four bands, the register files as black outlines (the checkpoint
+spine west of the middle with its outer west column, the history buffer east of the map), M6 and M7 straps, and the
+fill bands along the north and south edges.
 
-## What changed since release 1.1
+## What changed since release 1.2
+
+- Flow (`recovery/`): release 1.3 starts from the grade's netlist and constraints, with settings of its own in
+  `recovery/settings.tcl` and each stage saving its database in `build/recovery/`. Releases 1.0, 1.1 and 1.2 keep their
+  flows, settings and results.
+- Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the cell list bars elsewhere
+  (`hold_buffers`); the bar is set again after each hold repair.
+- The scan chains are ordered again by clock leaf once the tree is built (`flow/scan_restitch.tcl`), over every scan
+  flop with the spares, in 16 chains that differ by one flop at most.
+- Spare cells: 32 groups of 14 cells on an 8 by 4 grid, placed after global placement (`flow/spares.tcl`); the spare
+  flops are clocked, in the chains and on `scan_enable`. `flow/write_spare_map.tcl` writes the spare map, a hand-off
+  view.
+- Power: `repair_timing -recover_power` in the clock tree and global route stages down to 5 ps at SS, and 85 ps on
+  the register files' paths; after detailed routing, `flow/vt_swap.tcl` moves logic cells to RVT (or SLVT to LVT)
+  where every path through them keeps 10 ps at SS on the router's extraction (85 ps on the register files' paths).
+- Sign-off: `signoff/rename_unit_900_recovery.toml`, level `rename_unit_900_recovery`, with the locked limits of
+  release 1.3 (release 1.2's and goals of at most 35.8 mW and 8,850 um2) and a `[frozen]` table that keeps ports,
+  pins, pin order and outline against release 1.2's final DEF.
+- Checks: `make recovery-checks` (release 1.0's checks on this layout, the floorplan and scan check, the hold-cell
+  count by source and sink against at most 2,000, and the register files' paths at 65 ps or more on the sign-off
+  parasitics), `make recovery-dropin-checks` (straps and insertion against release 1.2) and `make
+  recovery-dropin-cases` (each fed a bad input).
+- Measuring: `scripts/power_by_class.py` gives power by class of cell from a sign-off power table or from `make
+  recovery-power-estimate`, and `scripts/count_hold_cells.tcl` counts hold cells by source and sink.
+- Hand-off: `make handoff` builds release 1.3's views with the spare map; `HANDOFF_RELEASE=1.2`, `1.1` or `1.0`
+  builds the others. The abstract's pins are compared with release 1.2's.
+- `make signoff` starts the four sign-off runs side by side, 4 threads each, and then runs each release's checks one
+  after another. CI runs release 1.3's flow through global placement in place of release 1.2's (below).
+
+## What changed in release 1.2
 
 - Constraints: `constraints/rename_unit_900_func.sdc`, the functional constraints at 1,111 ps with the port budgets
   that keep their share of the cycle. Mode `shift` is unchanged.
@@ -56,59 +103,80 @@ history buffer east of the map), M6 and M7 straps, and the fill bands along the 
 
 ## Targets and results
 
-Release 1.2's figures come from run 017 (commit d712ba4; *Runs*, run 017 record): its whole sign-off run at
-1,111 ps, `make macro-paths` and the drop-in checks on that run's parasitics, and `make grade-checks`. The release
-run 018 (commits 6ff7cab and 177e161) rebuilt the same layout and gave every sign-off figure again. Release 1.1's
-figures come from run 016. `runs/signoff.csv` holds every release's sign-off figures, and `signoff/pending` is empty.
+Release 1.3's figures come from the release run 020: the whole sign-off runs of `make signoff` at commit 0d6916b
+and of `signoff run signoff/rename_unit_900_recovery.toml --release` at commit cf33767 on the same layout (final DEF
+`24f37036...`), and `make recovery-checks` and `make recovery-dropin-checks` on that run's parasitics (*Runs*, run
+020 record). Release 1.2's figures come from run 017, whose layout the release runs 018 and 020 rebuilt byte for byte.
+`runs/signoff.csv` holds every release's sign-off figures, and `signoff/pending` is empty.
 
-| target | limit (release 1.2) | release 1.2 (run 017) | release 1.1 (run 016) | from |
+| target | limit (release 1.3) | release 1.3 (run 020) | release 1.2 (run 017) | from |
 |---|---|---|---|---|
-| clock, functional mode | 900 MHz (1,111 ps); release 1.1 850 MHz | setup WNS +46.9 / +186.1 / +253.0 ps at SS / TT / FF | +19.3 / +181.2 / +266.7 ps at 1,176 ps | sign-off |
-| clock, scan shift mode | 100 MHz (10 ns) | setup +4,393 ps at SS, hold +6.7 ps at FF | +4,326 ps, +8.9 ps | sign-off |
-| hold, both modes | not negative, 8 ps uncertainty | +25.6 / +17.4 / +6.7 ps at SS / TT / FF | +27.3 / +17.6 / +8.9 ps | sign-off |
-| port registers | within 30 ps of the mean clock arrival (plan) | -16.1 to +28.2 ps at SS; sign-off's port skew 28.8 ps (bar 55.6 ps) | **missed**: -23.9 to +48.0 ps; 53.2 ps (bar 58.8 ps) | `make macro-paths`, sign-off `clocks` |
-| gated branches | balanced with the ungated ones | gated flops' mean -0.3 ps, ungated +1.7 ps from the flops' mean at SS | -1.1 ps, +6.4 ps | `make macro-paths` |
-| drop-in: clock insertion | mean at the flops within 10 ps of release 1.1's 219.9 / 165.5 / 135.4 ps | 217.8 / 164.9 / 135.4 ps at SS / TT / FF | - | `make grade-check-insertion` |
-| drop-in: M7 supply straps | where release 1.1 has them | all 50 shapes of VDD and VSS equal | - | `make grade-check-straps` |
-| drop-in: frozen | ports, pins, pin order, outline of release 1.1 | passed | - | sign-off `frozen` |
-| register files | clocked with the flops, read paths at least 65 ps of setup slack (design review) | -11.5 to +13.9 ps from the flops' mean at SS; reads +88.0 ps, writes +76.9 ps, estimates | -3.3 to +13.6 ps; +116.8, +103.6 ps | `make macro-paths` |
-| port budgets | decode and configuration in 445 ps, commit, flush, releases in 558 ps, fill 501 ps, dispatch out 605 ps, ready out 558 ps (release 1.1: 470, 590, 530, 640, 590) | sign-off `sdc`, `constrained` and `clocks` passed | passed | sign-off |
-| size | about 50,000 cells, `INT_RENAME_REGS` 96 to 160 | 52,621 cells in synthesis, `INT_RENAME_REGS` = 112 | 51,408 | sign-off |
-| macros | 14 | 12 fakeregfile_32x46, 2 fakeregfile_64x64, R0 or MY | the same | `make grade-checks` |
+| power, TT, workload | at most 35.8 mW (goal), register files at the specification's estimates | 35.741 mW (standard cells 16.25 mW) | 36.826 mW (17.34 mW) | sign-off `goals` |
+| cell area | at most 8,850 um2 with the spares (goal) | 8,763.8 um2 | 8,962.8 um2 | sign-off `goals` |
+| hold-repair cells | at most 2,000, by source and sink | 1,966 (1,068 from input buffers to D, 249 from logic to register-file inputs, 78 on QN-to-SI hops) | 4,885 (2,499, 100, 1,136) | `make recovery-check-hold-cells` |
+| spare cells | about 1%, 32 groups, in the chains, balanced | 448 cells in 32 groups (0.85%); 64 spare flops in the chains of 561 and 562 flops | none | spare map, `make check-scan-shift` |
+| clock, functional mode | 900 MHz (1,111 ps) | setup WNS +9.8 / +164.3 / +242.8 ps at SS / TT / FF | +46.9 / +186.1 / +253.0 ps | sign-off |
+| clock, scan shift mode | 100 MHz (10 ns) | setup +4,344 ps at SS, hold +11.0 ps at FF | setup +4,393 ps at SS, hold +6.7 ps at FF | sign-off |
+| hold, both modes | not negative, 8 ps uncertainty | +24.5 / +21.0 / +11.0 ps at SS / TT / FF | +25.6 / +17.4 / +6.7 ps | sign-off |
+| register files | reads and writes at least 65 ps at SS (design review) | reads +95.2 ps, writes +91.4 ps; clocked +2.5 to +9.2 ps from the flops' mean; estimates | +88.0 ps, +76.9 ps; -11.5 to +13.9 ps | `make recovery-check-macro-paths` |
+| port registers | within 30 ps of the flops' mean clock arrival (plan) | -15.0 to +29.6 ps at SS; sign-off's port skew 43.1 ps (bar 55.6 ps) | -16.1 to +28.2 ps; 28.8 ps (bar 55.6 ps) | `make macro-paths`, sign-off `clocks` |
+| gated branches | balanced with the ungated ones | gated flops' mean +0.5 ps, ungated -2.5 ps from the flops' mean at SS | -0.3 ps, +1.7 ps | `make macro-paths` |
+| drop-in: clock insertion | mean at the flops within 10 ps of release 1.2's 217.8 / 164.9 / 135.4 ps | 214.1 / 162.8 / 134.2 ps at SS / TT / FF | - | `make recovery-check-insertion` |
+| drop-in: M7 supply straps | where release 1.2 has them | all 50 shapes of VDD and VSS equal | - | `make recovery-check-straps` |
+| drop-in: frozen | ports, pins, pin order, outline of release 1.2 | passed | - | sign-off `frozen` |
+| port budgets | release 1.2's: decode and configuration in 445 ps, commit, flush, releases in 558 ps, fill 501 ps, dispatch out 605 ps, ready out 558 ps | sign-off `sdc`, `constrained` and `clocks` passed | passed | sign-off |
+| size | about 50,000 cells, `INT_RENAME_REGS` 96 to 160 | 52,621 cells in synthesis (the grade's netlist), `INT_RENAME_REGS` = 112 | the same | sign-off |
+| macros | 14 | 12 fakeregfile_32x46, 2 fakeregfile_64x64, R0 or MY | the same | `make recovery-checks` |
 | outline | twice as wide as tall; die area 21,120 to 21,200 um2 | die 205.74 x 102.87 um (21,164 um2), core 201.42 x 98.55 um | the same | floorplan check, sign-off `goals` |
-| utilization | 48% at the floorplan | 48.28% at the floorplan, 53.69% final | 47.73% (release 1.0's floorplan), 53.88% final | `make grade-checks` |
-| Vt mix | SLVT at most 32% of cells | 4.4% SLVT | 3.0% | `make grade-checks` |
-| leakage, TT | - | 56.3 uW, 40.5 uW of it in SLVT cells | 43.4 uW, 28.5 uW | sign-off power report |
-| layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | the same | `make grade-checks` |
-| strap share | M6 and M7 at most 20% of tracks over cells | M6 9.6%, M7 17.1% | the same | `make grade-checks` |
-| static IR drop | at most 3% per rail, macro power 1.271 and 2.118 mW (release 1.1: 1.2 and 2.0 mW) | VDD 2.64% (18.5 mV), VSS 2.85% (19.9 mV), estimate | 2.46%, 2.66% | sign-off |
-| throughput | at least 3.8 uops per cycle | 4.0 | 4.0 | testbench workload, sign-off |
-| rename latency | at most 4 cycles | 2 | 2 | testbench workload, sign-off |
-| restore latency | at most 4 cycles | 3 | 3 | testbench workload, sign-off |
+| utilization | 48% at the floorplan | 48.28% at the floorplan, 53% final | 48.28%, 53.69% | `make recovery-checks` |
+| Vt mix | SLVT at most 32% of cells | 1.6% SLVT, 6.7% LVT | 4.4% SLVT | `make recovery-checks` |
+| leakage, TT | - | 26.0 uW | 56.3 uW | sign-off power report |
+| layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | the same | `make recovery-checks` |
+| strap share | M6 and M7 at most 20% of tracks over cells | M6 9.6%, M7 17.1% | the same | `make recovery-checks` |
+| static IR drop | at most 3% per rail, macro power 1.271 and 2.118 mW | VDD 2.61% (18.2 mV), VSS 2.74% (19.2 mV), estimate | VDD 2.64%, VSS 2.85% | sign-off |
+| throughput, latencies | at least 3.8 uops per cycle; rename and restore at most 4 cycles | 4.0; 2 and 3 | the same | testbench workload, sign-off |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | the same | sign-off |
-| function | testbench, mutants, coverage | release 1.1's bench: 12 runs pass; mutants 30 of 30 (20 of 20 in control logic); lines 857 of 857, branches 263 of 263 | the same | sign-off |
-| equivalence | final netlist equal to its RTL | sign-off `equiv` against the grade's synthesis, `make grade-equivalence-final` against release 1.1's RTL | `equiv`, `make eco-equivalence-final` | sign-off, eqcheck |
-| own checks | each seen to fail on a bad input | 5 of 5 faults of the grade's checks caught in sign-off (run 018); `make grade-dropin-cases` rejects both drop-in cases | 4 of 4 | sign-off `faults`, make |
-| power, TT | - | 36.83 mW (standard cells 17.34 mW) | 34.74 mW (16.34 mW) | sign-off |
+| function | testbench, mutants, coverage | release 1.1's bench: 12 runs pass; mutants 30 of 30; lines 857 of 857, branches 263 of 263 | the same | sign-off |
+| equivalence | final netlist equal to its RTL | sign-off `equiv` against the grade's synthesis, `make recovery-equivalence-final` against release 1.1's RTL | `equiv`, `make grade-equivalence-final` | sign-off, eqcheck |
+| own checks | each seen to fail on a bad input | 5 of 5 faults of release 1.3's checks caught in sign-off; `make recovery-dropin-cases` rejects all nine cases | 5 of 5 | sign-off `faults`, make |
 
 Figures marked as estimates rest on the register files' typical-only timing views or on the specification's macro
 power figures.
 
 ## Open items
 
+- Release 1.3 met its power goal by giving slack to power: recovery sizing down to 5 ps in the tool and the
+  threshold-voltage stage down to 10 ps on the router's extraction. Sign-off reads +9.8 ps of setup at SS (release
+  1.2: +46.9 ps) and 35.741 mW, 0.059 mW under the goal of 35.8 mW. Both margins are thin: the power figure rests on
+  the specification's macro power, and a slower real register file or a metal-only change on a near-critical path
+  has little room. The register files' own paths keep +95.2 ps on reads and +91.4 ps on writes at SS, above the 65 ps that the design review asks.
+- In release 1.3 the spare flops are the latest sinks of the tree: it puts spare flops of two or three groups on one
+  leaf that spans up to 50 um, so sign-off's port skew is 43.1 ps (bar 55.6 ps), and the port registers lie
+  from -15.0 to +29.6 ps of the flops' mean at SS, within the plan's 30 ps window with 0.4 ps to spare; the spare flops themselves reach their clock up to 46.7 ps after the mean.
+- `make handoff` of release 1.3 fails its boundary check at SS by 0.2 ps: the model of the east outputs gives 80.5 ps
+  of setup slack where sign-off gives 86.7 ps at `dispatch_src_fp[5]`, 6.2 ps apart against a bound of 6 ps. The
+  model is within 3.4 ps of the flat netlist at every port and is pessimistic there, but the flat netlist on the
+  hand-off's parasitics itself reads 3.4 ps below sign-off at that port (release 1.2: within 0.1 ps), and the cause
+  was not found (run 020 record). Every other view and read-back passed, the abstract's pins equal release 1.2's, and
+  `make handoff-cases` was not run for release 1.3.
+- The four sign-off runs of `make signoff` side by side need more memory than the machine has; the release run gave
+  the machine 80 GB of swap and used up to 37 GB of it. The layouts do not depend on it.
+- Release 1.3's threshold-voltage stage runs after detailed routing, so CI, which stops at global placement, does not
+  run it; `make signoff` does.
 - Release 1.1, as released, misses the plan's window of 30 ps around the mean clock arrival: its 25 configuration
   request registers behind one clock gate reach their clock 46 to 48 ps after the mean at SS, and the ECO's 64 new
   flops, hung on the nearest ungated leaves, up to 56.6 ps after it (sign-off's port skew 53.2 ps against its bar of
   58.8 ps). Release 1.2 meets the window with release 1.0's clock-tree step: its port registers lie from -16.1 to
   +28.2 ps of the mean and its gated branches within 2 ps of the ungated ones. Release 1.1 stays as released.
 - The sign-off `rtl` check leaves `u_checkpoint_store.squash_count_q[0..4]` to its 64 random runs of 20,000 cycles
-  in all three releases ("not a full proof: 5 of 29121 compare points" in release 1.0, 29313 in releases 1.1 and 1.2). Synthesis rebuilds the RTL's 32-term count of
+  in all four releases ("not a full proof: 5 of 29121 compare points" in release 1.0, 29313 in releases 1.1 and 1.2,
+  29342 in release 1.3). Synthesis rebuilds the RTL's 32-term count of
   squashed checkpoints as a carry-save adder tree, and the check's prover gives up on the XOR-heavy sum bits within its
   conflict limit, without finding a difference. What stands in: sign-off's `equiv` check proves these registers
   between the synthesized and the final netlist, and `make equivalence-final` (eqcheck, registers free, `scan_enable`
   held at 0) proves each release's final netlist equal to its RTL, with these registers among the compared points (in
   a one-off probe outside the project, a copy of the RTL that leaves one checkpoint out of the count failed it). Gate-level simulation of the testbench
-  exercises them but proves nothing. CI proves only the grade's placed netlist against release 1.1's RTL.
+  exercises them but proves nothing. CI proves only release 1.3's placed netlist against release 1.1's RTL.
 - The IR figures and every timing path through a register file are estimates: the macros have typical-only timing
   views, derated by 10%, and their power is the specification's 1.2 and 2.0 mW. Sign-off reads copies of the macro
   Liberty files with their own power removed (`make macro-views`), since that power (about 4.7 mW a macro) would
@@ -126,7 +194,7 @@ power figures.
   register files have no layout and are checked as their LEF pins.
 - Global routing of release 1.0 left 136 tracks of overflow beside free tracks, and that of release 1.2 27; detailed
   routing ended with no violation in both. The ECO's incremental global route listed two gcell edges one track over.
-- Three mutants of the `--seed 2` draw survive in releases 1.0 and 1.1 (release 1.2 has release 1.1's RTL and bench) (29 of 30 caught, 18 of 20 in control logic). Each
+- Three mutants of the `--seed 2` draw survive in releases 1.0 and 1.1 (releases 1.2 and 1.3 have release 1.1's RTL and bench) (29 of 30 caught, 18 of 20 in control logic). Each
   changes nothing that the ports can show under the specification:
   - The walk order (`rename_rob_rows.sv`), which the specification leaves free.
   - The pre-pick write of a free ROB row. A row's thread, sequence number and destination counts are written at
@@ -156,13 +224,14 @@ power figures.
 
 The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs the sign-off command's
 function checks (lock, design, bench, mutants, coverage) once for each set of sources, release 1.0's and the patched
-copy of release 1.1, which release 1.2 builds from; then the grade's flow through global placement with its
-constraint and supply checks, the proof that its placed netlist, with the scan chains, equals release 1.1's RTL, the
-early sign-off check on the placed design, and the floorplan and scan check, which holds the die's aspect too. CI no
-longer runs release 1.0's flow, its placed netlist's proof and early check, or the proof of release 1.1's patched
-synthesis: `make signoff` rebuilds all three releases and proves each final netlist equal to its RTL. CI passed on a fresh
-clone of 66f1a00 with an empty environment in 21 minutes (6 passed, 0 failed), while a sign-off run of the release run
-shared the machine.
+copy of release 1.1, which releases 1.2 and 1.3 build from; then release 1.3's flow through global placement and the
+spare cells with its constraint and supply checks, the proof that its placed netlist, with the scan chains and the
+spares, equals release 1.1's RTL, the early sign-off check on the placed design, and the floorplan and scan check,
+which holds the die's aspect too. CI no longer runs release 1.2's flow through global placement, its placed netlist's
+proof and early check, nor release 1.0's, nor the proof of release 1.1's patched synthesis: `make signoff` rebuilds
+all four releases and proves each final netlist equal to its RTL. CI passed on a fresh clone of cf33767 with an
+empty environment in 13 minutes (6 passed, 0 failed), and before it on 0d6916b in 15 minutes; later commits change
+only documents and run records.
 
 | command | what it builds or runs |
 |---|---|
@@ -170,22 +239,27 @@ shared the machine.
 | `make final` | release 1.0's clock tree, routing and final DEF, netlist and GDS |
 | `make eco-final` | release 1.1: the patched RTL and its synthesis, the netlist patch and the ECO stages on release 1.0's routed database, with the final DEF, netlist, GDS and picture in `build/eco/final/` |
 | `make grade-final` | release 1.2: synthesis of release 1.1's RTL at 1,111 ps and the layout stages to the final DEF, netlist, GDS and picture in `build/grade/final/` |
-| `make signoff` | the three releases from the flow on, then for each the whole sign-off run with `--record`, the project's own checks and the final equivalence proof, and for the grade the drop-in checks and their bad cases |
-| `make checks`, `make eco-checks`, `make grade-checks` | the project's own checks on each release: utilization, Vt mix, removed layers and strap share, macros, bench figures, scan shift, four-state reset (and floorplan and scan targets on the ECO and the grade) |
-| `make grade-dropin-checks`, `make grade-dropin-cases` | the grade's M7 straps and clock insertion against release 1.1's, and both checks fed a bad input |
+| `make recovery-final` | release 1.3: the grade's netlist through release 1.3's stages (spares after global placement, the re-stitch in the clock tree stage, the threshold-voltage stage after detailed routing) to the final DEF, netlist, GDS, picture and spare map in `build/recovery/final/` |
+| `make signoff` | the four releases from the flow on, then the four whole sign-off runs with `--record` side by side (4 threads each, folders of their own), then for each release one after another the project's own checks and the final equivalence proof, and for releases 1.2 and 1.3 the drop-in checks and their bad cases |
+| `make checks`, `make eco-checks`, `make grade-checks`, `make recovery-checks` | the project's own checks on each release: utilization, Vt mix, removed layers and strap share, macros, bench figures, scan shift, four-state reset (and floorplan and scan targets on the ECO, the grade and release 1.3; on release 1.3 also the hold-cell count and the register files' paths) |
+| `make grade-dropin-checks`, `make grade-dropin-cases` | release 1.2's M7 straps and clock insertion against release 1.1's, and both checks fed a bad input |
+| `make recovery-dropin-checks`, `make recovery-dropin-cases` | release 1.3's M7 straps and clock insertion against release 1.2's, and these, the hold-cell count, the register-file check and the spare map fed bad inputs |
+| `make recovery-power-estimate` | TT power by class of cell of any layout of release 1.3 with a sign-off run's workload activity, on estimated or given parasitics (`POWER_DB`, `POWER_PARASITICS`, `POWER_SPEF`) |
 | `make macro-paths` | clock arrival of the register files, port registers and gated and ungated flops, and the register files' worst paths, on a sign-off run's SS parasitics (`SIGNOFF_OUT` names the run) |
-| `make handoff` | release 1.2's GDS, LEF abstract, Liberty, SPEF and stand-alone SDC for SS, TT and FF, netlist, signed SDC and the stack script, each read back, and the abstract's pins against release 1.1's, in `build/handoff/`; `HANDOFF_RELEASE=1.1` or `1.0` builds the other releases' views |
+| `make handoff` | release 1.3's GDS, LEF abstract, Liberty, SPEF and stand-alone SDC for SS, TT and FF, netlist, signed SDC, the stack script and the spare map, each read back, and the abstract's pins against release 1.2's, in `build/handoff/`; `HANDOFF_RELEASE=1.2`, `1.1` or `1.0` builds the other releases' views |
 | `make test-checks`, `make handoff-cases` | each layout and hand-off check fed a bad input, which it must reject |
 
-To rebuild and re-sign the three releases from a clean checkout, link or create an empty `build/`, then run
-`make signoff THREADS=8` (in the release run 26 minutes to build the three layouts, then 220 minutes for the three
-sign-off runs of about an hour each with their checks), `signoff run signoff/rename_unit_900.toml --release` (about
-65 minutes) and `make handoff` (about 25 minutes). Run `make handoff` after the `--release` run, which empties its
-folder first: a hand-off running beside it loses the sign-off report that its boundary checks read. For one release alone, `make final`, `make eco-final` or `make grade-final`
-builds its layout and `signoff run signoff/rename_unit.toml`, `rename_unit_eco.toml` or `rename_unit_900.toml` signs
-it. The flow, the ECO and the grade repeat exactly at a pinned thread count, so the same commit gives the same
-layouts. Each sign-off configuration gives its tools five times their base time-out, because the timing audit of
-mode `func` takes close to an hour.
+To rebuild and re-sign the four releases from a clean checkout, link or create an empty `build/`, then run
+`make signoff THREADS=8` (in the release run 14 minutes for the layouts of releases 1.0 to 1.2 and 12 for release 1.3, then 103 minutes for the four sign-off runs side by side and the checks of each release), `signoff run signoff/rename_unit_900_recovery.toml --release` (about
+55 minutes) and `make handoff` (about 21 minutes). The four sign-off runs side by side need
+more than the machine's 48 GB: in the release run they took up to 85 GB of memory and swap together, so give the
+machine swap space first. Run `make handoff` after the `--release` run, which empties its folder first: a hand-off
+running beside it loses the sign-off report that its boundary checks read. For one release alone, `make final`, `make
+eco-final`, `make grade-final` or `make recovery-final` builds its layout and `signoff run signoff/rename_unit.toml`,
+`rename_unit_eco.toml`, `rename_unit_900.toml` or `rename_unit_900_recovery.toml` signs it. The flow, the ECO, the
+grade and release 1.3 repeat exactly at a pinned thread count, so the same commit gives the same layouts (and another
+count gives other layouts). Each sign-off configuration gives its tools five times their base time-out, because the
+timing audit of mode `func` takes close to an hour.
 
 `build/` holds every result and is never committed. The tools the project needs are the `signoff` command (the
 project's sign-off), the synthesis, layout, simulation and equivalence tools described in `tools/README.rst`,
@@ -225,6 +299,11 @@ Verilator, OpenROAD (pictures and hand-off parasitics), KLayout (GDS), Python 3,
   19 minutes (7 passed, 0 failed), with the patched design's function checks and the patched synthesis's proof.
 - Release 1.2 (the 900 MHz grade, a drop-in for release 1.1 with its own layout, sign-off, drop-in checks, hand-off
   and release run): closed in run 018, with the weaknesses listed above.
+- Release 1.3 (power recovery and spare cells on the grade, a drop-in for release 1.2, with its own layout, sign-off,
+  drop-in checks, hand-off and release run): open. Run 020 gave SIGNOFF PASS from `make signoff` for all four
+  releases and from `--release`, with the power and area goals met, but `make handoff` failed its boundary check at SS by
+  0.2 ps (open items above), and the one `make signoff` that passed every sign-off run still failed release 1.3's bad
+  cases on the case runner's text, mended and rerun alone.
 
 RTL freeze: the RTL was frozen at commit 296acb5 with `INT_RENAME_REGS` = 112. Two changes came since: the second
 review's allocation changes (854d73b) and slot-named error injection (4590b1f). The outline of a die twice as wide as

@@ -143,8 +143,9 @@ At SS, the model with the stand-alone constraints against the flat netlist and s
 
 Port by port the model lies from 3.4 ps below to 2.3 ps above the flat netlist at SS, within the bound. The miss is
 against sign-off: at ``dispatch_src_fp[5]``, the port that sets sign-off's worst output figure, the flat netlist on
-the hand-off's parasitics reads 83.3 ps, 3.4 ps below sign-off's 86.7 ps, where release 1.2's flat timing and sign-off
-agreed within 0.1 ps (run 018). The model is 6.2 ps pessimistic there, on the safe side, but the check holds both
+the hand-off's parasitics reads 83.3 ps, 3.4 ps below sign-off's 86.7 ps. In release 1.2 sign-off's worst output lay
+on the west edge, where flat timing and sign-off agreed within 0.1 ps (run 018), so the east outputs were never
+compared with sign-off before. The model is 6.2 ps pessimistic there, on the safe side, but the check holds both
 sides to 6 ps, and it stays as it is. The cause of the 3.4 ps was not found in this run: the hand-off's extraction
 reads the same via resistances as before (its log lists them), and the netlist is sign-off's. ``make handoff-cases``
 was not run. This miss is listed in the README.

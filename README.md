@@ -156,8 +156,9 @@ power figures.
 - `make handoff` of release 1.3 fails its boundary check at SS by 0.2 ps: the model of the east outputs gives 80.5 ps
   of setup slack where sign-off gives 86.7 ps at `dispatch_src_fp[5]`, 6.2 ps apart against a bound of 6 ps. The
   model is within 3.4 ps of the flat netlist at every port and is pessimistic there, but the flat netlist on the
-  hand-off's parasitics itself reads 3.4 ps below sign-off at that port (release 1.2: within 0.1 ps), and the cause
-  was not found (run 020 record). Every other view and read-back passed, the abstract's pins equal release 1.2's, and
+  hand-off's parasitics itself reads 3.4 ps below sign-off at that port, and the cause was not found (run 020 record).
+  In release 1.2 sign-off's worst output was on the west edge, where the two agreed within 0.1 ps, so the east outputs
+  had not been compared with sign-off before. Every other view and read-back passed, the abstract's pins equal release 1.2's, and
   `make handoff-cases` was not run for release 1.3.
 - The four sign-off runs of `make signoff` side by side need more memory than the machine has; the release run gave
   the machine 80 GB of swap and used up to 37 GB of it. The layouts do not depend on it.

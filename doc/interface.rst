@@ -350,6 +350,7 @@ renames it, and is offered on the dispatch ports from that edge. Dispatch takes 
 
 The new tags that a group receives, its ROB row and its checkpoint are picked by the unit. Their values are free within
 the rules above, and a tag, row or checkpoint freed at edge ``n`` may be handed out again from edge ``n + 2`` on.
+A row or checkpoint freed at edge ``n`` counts as free in the rule above from edge ``n + 2``.
 
 Resources and caps
 ------------------
@@ -401,7 +402,8 @@ Resources and caps
 Occupancy of a thread counts what its renamed groups still hold. It rises at the edge that renames a group and falls at
 the edge that returns the resource. Caps and occupancies are 8-bit counts. Caps of the two threads may add up to more
 than a pool, and a cap may be set below the occupancy, in which case the thread waits for returns. Release counts that
-would take an occupancy below zero leave it at zero.
+would take an occupancy below zero leave it at zero. At an edge that also renames a group of the thread, the clamp
+applies after the group's need is added.
 
 The registers, ROB rows and checkpoints are held in the unit, so their free lists bound what both threads hold
 together. The issue, load and store queues belong to the core, and their sizes are programmed as pool sizes
@@ -482,7 +484,8 @@ thread at edge ``f`` is ignored.
   thread. Groups taken from decode after edge ``f`` are kept and renamed on the restored map.
 * The dropped groups leave the input and output queues at edge ``f + 1``. ``decode_ready[t]`` follows its usual rule
   at edge ``f``, so it can be low in the cycle after ``f``, and it is high from edge ``f + 1``. The rename stage sees the
-  output-queue entries of dropped groups as free from edge ``f + 1``.
+  output-queue entries of dropped groups as free from edge ``f + 1``, so a group can be renamed into them at edge
+  ``f + 1``.
 * A dropped group that was renamed returns its issue, load and store entries at once, at edge ``f + 2``.
 * Every ROB row of the thread renamed after the branch's row is squashed, and so is every checkpoint of the thread
   taken after the branch's. The named checkpoint is freed too, once its row has been read, and the core sends no
@@ -513,8 +516,8 @@ The restore latency counts the cycles from the flush on the pins (the cycle that
 writes the restored map. With a group of the thread waiting in its input queue before the flush, it equals the edge at
 which that group is first offered at dispatch less the flush edge ``f``. A branch flush gives 3 and a thread flush at
 most 4, against a limit of 4. The rename latency is the
-edge at which a group is taken at dispatch less the edge at which it was taken from decode, with dispatch ready: 2,
-against a limit of 4.
+edge at which a group is taken at dispatch less the edge at which it was taken from decode, with dispatch ready, no
+other group waiting to be renamed and every resource that the group needs free: 2, against a limit of 4.
 
 Where requests meet
 -------------------
@@ -526,7 +529,7 @@ Where requests meet
      - outcome
    * - commit and walk both waiting for the history-buffer read port
      - they take turns; a thread flush's queued commits go first
-   * - configuration write and cap-controller move of the same cap at one edge
+   * - a configuration write that takes effect at the edge of a cap-controller move of the same cap
      - the configuration write wins and that move is lost; moves of other caps stand; a write between the epoch's
        end and the move is overwritten by the move (see Cap controller)
    * - a tag freed and the same bank allocating at one edge
@@ -575,10 +578,10 @@ Configuration port
 ------------------
 
 A request is taken at an edge that samples ``config_req_valid`` and ``config_req_ready`` high. Every request gets one
-response, in request order. ``config_req_ready`` is a register, high when the two-entry response queue has room for the
-response of a request taken at the next edge. A write takes effect one edge after the request is taken, and a read
-returns the register's value after the edge that takes the request. The response is offered from one edge after the
-request is taken, and stays offered until ``config_resp_ready`` takes it.
+response, in request order. ``config_req_ready`` is a register, high after an edge when the response queue then holds
+at most one response, counting that of a request taken at that edge. A write takes effect one edge after the request
+is taken, and a read returns the register's value after the edge that takes the request. The response is offered from
+one edge after the request is taken, and stays offered until ``config_resp_ready`` takes it.
 
 .. list-table:: Request packet
    :header-rows: 1
@@ -721,8 +724,9 @@ The first epoch starts at edge ``e + 1`` after reset, and an epoch ends at the f
 reaches the current length, so a new length applies at once. The controller takes target, priority thread, enable,
 caps, floors and deltas as they stand before the epoch's last edge ``E``, and the commit counts including the commits
 applied at ``E``. It writes the new caps at edge ``E + 4``, and only the two caps of each resource whose move is not
-zero. A configuration write of such a cap at edges ``E + 1`` to ``E + 3`` is overwritten at ``E + 4``, and one at
-``E + 4`` wins. A rising cap stops at 255 in both cases. Allocation uses a cap from the edge after it is written.
+zero. A configuration write of such a cap that takes effect at edges ``E + 1`` to ``E + 3`` (its request taken at
+``E`` to ``E + 2``) is overwritten at ``E + 4``, and one that takes effect at ``E + 4`` wins. A rising cap stops at
+255 in both cases. Allocation uses a cap from the edge after it is written.
 
 Cap-bound cycles
 ~~~~~~~~~~~~~~~~
@@ -793,7 +797,7 @@ edge that samples it high (edge ``e``).
 * From edge ``r`` on, ``decode_ready``, ``commit_ready`` and ``config_req_ready`` are low and ``dispatch_valid`` and
   ``config_resp_valid`` are low. A transfer at edge ``r`` itself is discarded, since its sender resets too.
 * Flush, release and fill inputs sampled at edges ``r`` to ``e`` are ignored. ``fill_out[599:576]`` is zero from edge
-  ``r + 2`` until valid beats sampled after ``e`` arrive. Data bits of the fill bus are not reset.
+  ``r + 2`` until the beats sampled after ``e`` arrive, valid or not. Data bits of the fill bus are not reset.
 * At edge ``e + 1`` every register holds its reset value as listed above, the maps hold the identity mapping of
   Parameters, the free lists are full, no row, checkpoint or group is held, and the readies are high. The cycle after
   edge ``e`` is the first cycle after reset, and every port takes a transfer at edge ``e + 1``.

@@ -21,8 +21,8 @@ for the chip:
 * The mean clock insertion at the flops stays within 10 ps of release 1.2's: 214.1, 162.8 and 134.2 ps at SS, TT and FF on the
   released layout's sign-off parasitics (run 020), against 217.8, 164.9 and 135.4 ps (``make
   recovery-check-insertion``).
-* The clock, the port budgets and mode ``shift`` are unchanged, and the scan chains keep their ports. They hold 561
-  or 562 flops each with the spare flops, so a load takes 562 shift cycles.
+* The clock, the port budgets and mode ``shift`` are unchanged, and the scan chains keep their ports. The spare
+  flops are in the chains, which are ordered anew (see Scan).
 * Power at TT on the workload is 35.741 mW (run 020), against 36.826 mW for release 1.2, with the register files at
   the specification's estimates, and the static IR drop 2.61% on VDD and 2.74% on VSS (release 1.2: 2.64% and 2.85%). The standard cells take 16.25 mW, of which 4.80 mW
   are the flops and 2.88 mW the clock tree.
@@ -99,8 +99,8 @@ layout of its own, made to drop into release 1.1's place, so that only the clock
   +1.5 ps, ``make handoff`` on run 017's layout), against 17.2 ps below at worst for the models handed over with
   release 1.1 (see Views).
 
-``make handoff`` builds release 1.2's views. Release 1.1's and release 1.0's are built from their own databases with
-``HANDOFF_RELEASE``, each in a folder of its own::
+``make handoff HANDOFF_RELEASE=1.2`` builds release 1.2's views. Release 1.1's and release 1.0's are built from their
+own databases in the same way, each in a folder of its own::
 
     make handoff HANDOFF_RELEASE=1.1 HANDOFF=build/handoff_1.1
     make handoff HANDOFF_RELEASE=1.0 HANDOFF=build/handoff_1.0
@@ -118,8 +118,7 @@ cycles"). The change was made as an ECO on the routed layout of release 1.0, so 
   addresses before got an error response, and now gets the count.
 * No port, clock or constraint changes. The timing models, parasitics and stand-alone constraints are rebuilt from
   the ECO's layout, and their figures below are release 1.1's.
-* The scan chains keep their ports. The 64 new flops joined the nearest chains, which now hold 553 to 561 flops
-  (release 1.0: 553 and 554), so a load takes 561 shift cycles.
+* The scan chains keep their ports. The 64 new flops joined the nearest chains (see Scan).
 
 Release 1.0's views are built from its own database with ``HANDOFF_RELEASE=1.0`` (see Release 1.2).
 
@@ -165,7 +164,7 @@ the grid's shapes on M1 to M7, and the top level joins them on the M7 straps (se
 Views
 -----
 
-``make handoff`` writes every view of the release that ``HANDOFF_RELEASE`` names (1.2 by default) into
+``make handoff`` writes every view of the release that ``HANDOFF_RELEASE`` names (1.3 by default) into
 ``build/handoff/`` from that release's routed database, which its final DEF and netlist come from. The abstract, the timing models and the parasitics are written by scripts in ``flow/``, and the other views
 are copies of the flow's outputs. Every view is read back before the target passes. ``build/handoff/manifest.txt``
 names the commit and the database and gives a checksum of every file. Another database is named on make's command
@@ -202,6 +201,9 @@ boundary check reads with ``HANDOFF_SIGNOFF_REPORT``.
    * - metal stack
      - ``stack/make_stack.tcl`` and its four outputs
      - copies
+   * - scan chains
+     - ``scan/scan_chains.rpt``, each chain's length
+     - a copy of the report written where the database's chains were stitched last
 
 The logs of the read-back checks stand in ``build/handoff/check/``. ``make handoff-cases`` feeds each check a view with
 one fault in it (a removed layer, a pin off its edge, a fill bit moved along its edge, a renamed Liberty pin, a
@@ -358,8 +360,8 @@ it low. The ready flops and the queue valid bits take ``rst_n`` straight from th
 The other registers take a registered copy. The first cycle after the edge that samples ``rst_n`` high accepts a
 transfer on every port. The full behaviour is given in *Rename unit interface* (section "Reset").
 
-Because the readies depend on the pin in the same cycle, ``rst_n`` must meet the input budget of 551 ps like any
-other input, and the top level must deliver it synchronous to ``core_clk``.
+Because the readies depend on the pin in the same cycle, ``rst_n`` must meet its input budget in the
+table of section Port budgets like any other input, and the top level must deliver it synchronous to ``core_clk``.
 
 Boot software sets the registers below through the configuration port before the first group is sent. Every one
 has a usable reset value, but the pool sizes must match the core's queues, since the unit never lets both threads
@@ -495,11 +497,36 @@ Scan
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. To shift, the chip's clock controller selects
 ``scan_clk`` (10 ns in the constraints of mode ``shift``) onto ``clk`` and holds ``scan_enable`` high; the shift
-constraints give every scan port half the period outside the block. The chains
-are balanced to within one flop (8,857 flops in chains of 553 or 554, run 013). The scan flop drives only its inverted
-output, so a chain of odd length gives its data inverted at ``scan_out``. The lengths stand in the scan
-stitching report (``build/flow/scan_stitch/scan_chains.rpt``), and the test program must take each chain's inversion
-from them. Clock gates pass the clock while ``scan_enable`` is high. In mode ``func`` ``scan_enable`` must be held at 0.
+constraints give every scan port half the period outside the block. The scan flop drives
+only its inverted output, so a chain of odd length gives its data inverted at ``scan_out``. Each release orders its
+chains differently, so the test program must take each chain's length and inversion from the chain report among
+that release's views (``scan/scan_chains.rpt``, see Views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - scan flops
+     - chain lengths
+     - run
+   * - 1.0
+     - 8,857
+     - 553 or 554
+     - 013
+   * - 1.1
+     - 8,921
+     - 553, 554, 559 or 561
+     - 016
+   * - 1.2
+     - 8,921
+     - 557 or 558
+     - 018
+   * - 1.3
+     - 8,985, the 64 spare flops included
+     - 561 or 562
+     - 020
+
+Clock gates pass the clock while ``scan_enable`` is high. In mode ``func`` ``scan_enable`` must be held at 0.
 
 Fill bus
 --------

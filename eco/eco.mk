@@ -93,6 +93,7 @@ HANDOFF_GDS ?= $(ECO_FINAL)/$(TOP).gds
 HANDOFF_NETLIST ?= $(ECO_FINAL)/$(TOP).v
 HANDOFF_DEF ?= $(ECO_FINAL)/$(TOP).def
 HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(TOP)_eco/report.json
+HANDOFF_SCAN_REPORT ?= $(ECO_SCAN_REPORT)
 HANDOFF_PIN_REFERENCE := build/handoff_1.0
 HANDOFF_PIN_REFERENCE_SETTINGS := HANDOFF_RELEASE=1.0 HANDOFF_DB=$(BUILD)/detail_route/detail_route.odb
 endif

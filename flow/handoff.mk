@@ -7,6 +7,7 @@ HANDOFF_DB ?= $(BUILD)/detail_route/detail_route.odb
 HANDOFF_GDS ?= $(BUILD)/final/$(TOP).gds
 HANDOFF_NETLIST ?= $(BUILD)/final/$(TOP).v
 HANDOFF_PDN_REPORT ?= $(BUILD)/pdn/pdn.rpt
+HANDOFF_SCAN_REPORT ?= $(BUILD)/scan_stitch/scan_chains.rpt
 HANDOFF_DEF ?= $(BUILD)/final/$(TOP).def
 HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 HANDOFF_FUNC_SDC ?= constraints/rename_unit_func.sdc
@@ -22,7 +23,7 @@ HANDOFF_STANDALONE_SDCS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_
 HANDOFF_STACK := $(HANDOFF)/stack/make_stack.tcl $(addprefix $(HANDOFF)/stack/,$(notdir $(STACK_FILES)))
 HANDOFF_VIEWS := $(HANDOFF)/gds/$(TOP).gds $(HANDOFF)/netlist/$(TOP).v $(HANDOFF)/lef/$(TOP).lef \
                  $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_STANDALONE_SDCS) $(HANDOFF_STACK) \
-                 $(HANDOFF_EXTRA_VIEWS)
+                 $(HANDOFF)/scan/scan_chains.rpt $(HANDOFF_EXTRA_VIEWS)
 HANDOFF_CHECKS := $(HANDOFF)/check/lef.log \
                   $(foreach check,timing boundary shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/check/$(check)_$(corner).log))
 
@@ -52,6 +53,11 @@ $(HANDOFF)/stack/make_stack.tcl: scripts/make_stack.tcl
 $(HANDOFF)/stack/%: $(BUILD)/stack/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The chain report is written with the chains, at the stage that stitched them last.
+$(HANDOFF)/scan/scan_chains.rpt: $(HANDOFF_DB) $(HANDOFF_SCAN_REPORT)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SCAN_REPORT) $@
 
 # ABSTRACT
 $(HANDOFF)/lef/$(TOP).lef: $(HANDOFF_DB) flow/handoff_abstract.tcl flow/settings.tcl $(STACK_FILES)

@@ -247,7 +247,7 @@ only documents and run records.
 | `make recovery-dropin-checks`, `make recovery-dropin-cases` | release 1.3's M7 straps and clock insertion against release 1.2's, and these, the hold-cell count, the register-file check and the spare map fed bad inputs |
 | `make recovery-power-estimate` | TT power by class of cell of any layout of release 1.3 with a sign-off run's workload activity, on estimated or given parasitics (`POWER_DB`, `POWER_PARASITICS`, `POWER_SPEF`) |
 | `make macro-paths` | clock arrival of the register files, port registers and gated and ungated flops, and the register files' worst paths, on a sign-off run's SS parasitics (`SIGNOFF_OUT` names the run) |
-| `make handoff` | release 1.3's GDS, LEF abstract, Liberty, SPEF and stand-alone SDC for SS, TT and FF, netlist, signed SDC, the stack script and the spare map, each read back, and the abstract's pins against release 1.2's, in `build/handoff/`; `HANDOFF_RELEASE=1.2`, `1.1` or `1.0` builds the other releases' views |
+| `make handoff` | release 1.3's GDS, LEF abstract, Liberty, SPEF and stand-alone SDC for SS, TT and FF, netlist, signed SDC, the stack script, the scan chain report and the spare map, each read back, and the abstract's pins against release 1.2's, in `build/handoff/`; `HANDOFF_RELEASE=1.2`, `1.1` or `1.0` builds the other releases' views |
 | `make test-checks`, `make handoff-cases` | each layout and hand-off check fed a bad input, which it must reject |
 
 To rebuild and re-sign the four releases from a clean checkout, link or create an empty `build/`, then run

@@ -23,6 +23,9 @@ for the chip:
   recovery-check-insertion``).
 * The clock, the port budgets and mode ``shift`` are unchanged, and the scan chains keep their ports. The spare
   flops are in the chains, which are ordered anew (see Scan).
+* The timing models lie within 3.4 ps of the flat netlist at every timed port and corner (-3.4 to +2.4 ps). The flat
+  netlist on the handed-over parasitics reads sign-off's worst setup and hold slack at every corner, and sign-off's
+  slack at each port group that its report names (``make handoff``, run 021).
 * Power at TT on the workload is 35.741 mW (run 020), against 36.826 mW for release 1.2, with the register files at
   the specification's estimates, and the static IR drop 2.61% on VDD and 2.74% on VSS (release 1.2: 2.64% and 2.85%). The standard cells take 16.25 mW, of which 4.80 mW
   are the flops and 2.88 mW the clock tree.
@@ -255,10 +258,11 @@ Notes on the views:
        - -2.2 to -1.8 ps
        - +1.3 to +1.8 ps
 * The stand-alone constraints give the top level every port's budget as a plain delay, counted from the clock at the
-  block's ``clk`` pin. Each delay is the specification's outside delay plus the block's mean clock arrival at its
-  registers in that corner, late arrival for maximum delays and early arrival for minimum ones, read from the routed
-  netlist with derates and input drivers in place, in the timer that reads them back, so that they count from the
-  register that the signed constraints count from. They need no file from the project or the sign-off command.
+  block's ``clk`` pin. Each delay is the specification's outside delay plus the clock arrival in that corner at the
+  register that the signed constraints count from, the one nearest the flops' mean, late arrival for maximum delays
+  and early arrival for minimum ones. It is read from the routed netlist with derates and input drivers in place, in a
+  session that loads the cells' LEF as sign-off's does, so that the mean leaves the register files out and the delays
+  count from sign-off's own register. They need no file from the project or the sign-off command.
   ``check/boundary_SS.log`` and its twins compare the model's setup and hold slack under these constraints, at each
   port and for each group of ports, with the flat netlist under the signed constraints, and each group's with the
   sign-off run's report. They fail where the two differ by more than 6 ps either way at any port.

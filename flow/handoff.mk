@@ -97,7 +97,7 @@ $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/clock_%.rpt: $(HANDOFF)/spef/$(TOP)_%.spe
 # Port delays as numbers read from this corner's clock tree in place of the sign-off command's
 # helper, written in the timer that reads them back, one session for each mode and corner.
 HANDOFF_CONSTRAINTS = CORNER=$* SPEF=$(HANDOFF)/spef/$(TOP)_$*.spef LIBRARIES=$(HANDOFF)/lib/$(TOP)_$*.libraries \
-    NETLIST=$(HANDOFF)/netlist/$(TOP).v STANDALONE_SDC=$@ $(HANDOFF_RUN) sta -no_init -exit flow/handoff_constraints.tcl
+    NETLIST=$(HANDOFF)/netlist/$(TOP).v STANDALONE_SDC=$@ $(HANDOFF_RUN) openroad -no_init -exit flow/handoff_constraints.tcl
 $(HANDOFF)/sdc/$(TOP)_func_%.sdc: $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/netlist/$(TOP).v \
         $(HANDOFF_SDC_FILES) flow/handoff_constraints.tcl flow/handoff_standalone.tcl
 	@mkdir -p $(HANDOFF)/log
@@ -127,7 +127,7 @@ $(HANDOFF)/check/timing_%.log: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/spef/$(TOP
 	@mkdir -p $(@D)
 	CORNER=$* MODEL=$< LIBRARIES=$(HANDOFF)/lib/$(TOP)_$*.libraries SPEF=$(HANDOFF)/spef/$(TOP)_$*.spef \
 	    NETLIST=$(HANDOFF)/netlist/$(TOP).v SDC=$(HANDOFF_FUNC_SDC) $(HANDOFF_RUN) \
-	    sta -no_init -exit flow/handoff_check_timing.tcl > $@.new 2>&1 || { grep FAIL $@.new || tail -20 $@.new; exit 1; }
+	    openroad -no_init -exit flow/handoff_check_timing.tcl > $@.new 2>&1 || { grep FAIL $@.new || tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
 # The model with the stand-alone constraints must give each port's slack and the port groups' slack
@@ -144,7 +144,7 @@ $(HANDOFF)/check/boundary_%.log: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/sdc/$(TO
 	mv $@.new $@
 
 # In mode shift there is no model, so the flat netlist is timed with both constraints in turn.
-HANDOFF_SHIFT_CHECK = SDC=constraints/rename_unit_shift.sdc $(HANDOFF_RUN) sta -no_init -exit flow/handoff_check_shift.tcl
+HANDOFF_SHIFT_CHECK = SDC=constraints/rename_unit_shift.sdc $(HANDOFF_RUN) openroad -no_init -exit flow/handoff_check_shift.tcl
 $(HANDOFF)/check/shift_%.log: $(HANDOFF)/sdc/$(TOP)_shift_%.sdc $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/spef/$(TOP)_%.spef \
         $(HANDOFF)/netlist/$(TOP).v flow/handoff_check_shift.tcl flow/handoff_boundary.tcl $(HANDOFF_SDC_FILES)
 	@mkdir -p $(@D)
@@ -182,7 +182,7 @@ endef
 HANDOFF_LEF_CHECK = NETLIST=$(HANDOFF)/netlist/$(TOP).v REMOVED_LAYERS="$(REMOVED_LAYERS)" $(HANDOFF_RUN) \
                     openroad -exit flow/handoff_check_lef.tcl
 HANDOFF_FF_CHECK = CORNER=FF LIBRARIES=$(HANDOFF)/lib/$(TOP)_FF.libraries NETLIST=$(HANDOFF)/netlist/$(TOP).v \
-                   SDC=$(HANDOFF_FUNC_SDC) $(HANDOFF_RUN) sta -no_init -exit flow/handoff_check_timing.tcl
+                   SDC=$(HANDOFF_FUNC_SDC) $(HANDOFF_RUN) openroad -no_init -exit flow/handoff_check_timing.tcl
 
 handoff-cases: $(HANDOFF)/lef/$(TOP).lef $(HANDOFF)/lib/$(TOP)_FF.lib $(HANDOFF)/spef/$(TOP)_FF.spef $(HANDOFF)/netlist/$(TOP).v \
         $(HANDOFF)/sdc/$(TOP)_func_FF.sdc $(HANDOFF)/sdc/$(TOP)_shift_FF.sdc $(HANDOFF)/check/timing_FF.log

@@ -5,11 +5,13 @@ source flow/handoff_boundary.tcl
 # BOUNDS
 # Both sides time the same netlist and parasitics in the same timer, and the stand-alone delays
 # were written there from the register that the sign-off helper picks, so they differ by the
-# rounding of the written delays. Written from the layout tool's session, whose timer picked
-# another register, they lay 5.4 ps apart at SS on the release layout.
+# rounding of the written delays.
 set bound 3.0                          ;# ps
 
 # NETLIST
+# The LEF masters let the sign-off helper leave the register files out of the mean clock arrival.
+source flow/settings.tcl
+read_lefs
 set list [open $::env(LIBRARIES)]
 foreach file [split [string trim [read $list]] \n] { read_liberty $file }
 close $list

@@ -36,7 +36,10 @@ foreach arcs [$model timing_arc_sets] {
 puts "model ${top}_$corner: [dict size $model_pins] pins, [dict size $checked] inputs with a setup check, [dict size $driven] outputs with a clock arc"
 
 # NETLIST
-# The same libraries as the session that wrote the model.
+# The same libraries as the session that wrote the model. The LEF masters let the sign-off helper
+# leave the register files out of the mean clock arrival, as in sign-off.
+source flow/settings.tcl
+read_lefs
 set list [open $::env(LIBRARIES)]
 foreach file [split [string trim [read $list]] \n] { read_liberty $file }
 close $list

@@ -1,11 +1,13 @@
+source flow/settings.tcl
 set corner $::env(CORNER)
-set macro_masters $::env(MACROS)
 source flow/handoff_standalone.tcl
 
 # ONE MODE AT ONE CORNER
-# The session reads what the read-back checks read, in the same timer, so that both count from the
-# register that the sign-off helper picks there. Registers whose clock arrivals lie equally near the
-# mean can differ by several ps between their late arrivals, and two timers can pick different ones.
+# The sign-off helper leaves the register files out of the mean clock arrival only where it finds
+# them as blocks among the LEF masters, as sign-off's own session does. Read without the LEF, it
+# counted their clock pins in, picked a register whose late arrival lay 3.4 ps from that of
+# sign-off's register at SS, and shifted every port delay by as much.
+read_lefs
 set list [open $::env(LIBRARIES)]
 foreach file [split [string trim [read $list]] \n] { read_liberty $file }
 close $list

@@ -99,8 +99,8 @@ layout of its own, made to drop into release 1.1's place, so that only the clock
 * The register files are clocked with the flops: 210.4 to 232.2 ps at SS, 156.9 to 176.1 ps at TT and 127.2 to
   148.9 ps at FF (``make handoff``, ``clock_SS.rpt`` and its twins).
 * The timing models of release 1.2 lie within 2.5 ps of the flat netlist at every timed port and corner (-2.5 to
-  +1.5 ps, ``make handoff`` on run 017's layout), against 17.2 ps below at worst for the models handed over with
-  release 1.1 (see Views).
+  +1.5 ps, ``make handoff`` on run 017's layout in run 021), against 17.2 ps below at worst for the models handed
+  over with release 1.1 (see Views).
 
 ``make handoff HANDOFF_RELEASE=1.2`` builds release 1.2's views. Release 1.1's and release 1.0's are built from their
 own databases in the same way, each in a folder of its own::
@@ -230,8 +230,9 @@ Notes on the views:
   check again in the same session and shifts a table that differs from the timer by more than 0.5 ps. On release
   1.1 this moved 8 of the 3,728 check tables at SS (by 5.1 to 10.6 ps), 9 at TT and 1 at FF, all at decode inputs.
 * Port by port, the model's slack then lies within 2.7 ps of the flat netlist's at every port of release 1.1, at
-  each corner, and also with the grade's constraints at 1,111 ps on the same layout. What remains is a steady offset
-  of opposite sign at inputs and outputs, as if the model's clock came 1 to 3 ps late. At ``decode_src_index[34]`` it
+  each corner (``make handoff HANDOFF_RELEASE=1.1``, run 021), and also with the grade's constraints at 1,111 ps on
+  the same layout. What remains is a steady offset of opposite sign at inputs and outputs, as if the model's clock
+  came 1 to 3 ps late. At ``decode_src_index[34]`` it
   is the clock pin, which the check drives through a lumped load where the flat netlist has the extracted net:
 
   .. list-table::
@@ -243,15 +244,15 @@ Notes on the views:
        - hold, inputs
        - hold, outputs
      * - SS
-       - +1.0 to +1.7 ps
+       - +1.1 to +1.8 ps
        - -2.7 to -2.1 ps
        - -2.2 to -1.7 ps
-       - +1.0 to +1.6 ps
+       - +1.0 to +1.7 ps
      * - TT
-       - +1.2 to +1.8 ps
-       - -2.7 to -2.1 ps
-       - -2.2 to -1.8 ps
-       - +1.4 to +1.8 ps
+       - +1.3 to +1.8 ps
+       - -2.7 to -2.2 ps
+       - -2.1 to -1.7 ps
+       - +1.3 to +1.7 ps
      * - FF
        - +1.2 to +1.8 ps
        - -2.7 to -2.0 ps

@@ -21,7 +21,8 @@ flow from synthesis in the working build folder, with sign-off's figures at 1,11
 release 1.2, rebuilt all three releases from an empty build folder in a fresh clone; its row gives the grade's
 figures. Run 019 gives sign-off's figures for release 1.3's first signed layout, made in the working build folder.
 Run 020, the release run of release 1.3, rebuilt all four releases in a fresh clone with an empty build folder; its
-row gives release 1.3's sign-off figures.
+row gives release 1.3's sign-off figures. Run 021 rebuilt the four layouts byte for byte in an empty build folder
+and signed release 1.3's once more, with its hand-off; its row gives that sign-off run's figures.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +217,15 @@ row gives release 1.3's sign-off figures.
      - 9
      - 0
      - 10,556 (53%)
+   * - 021
+     - f4ad731, 0be4158
+     - release 1.3's layout of run 020 rebuilt and signed again (SIGNOFF PASS); hand-off's timing sessions corrected, ``make handoff`` passed
+     - +9.8
+     - 0
+     - +11.0
+     - 9
+     - 0
+     - 10,556 (53%)
 
 Records of the runs that decided something:
 
@@ -237,3 +247,4 @@ Records of the runs that decided something:
 * *Run 018: release 1.2*
 * *Run 019: release 1.3, first layouts*
 * *Run 020: release 1.3*
+* *Run 021: the hand-off's reference register and the scan chain report*

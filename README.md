@@ -25,8 +25,10 @@ equivalence proofs passing. Only release 1.3's bad cases failed there, on the ca
 spare map had rejected its case); with that mended (commit 3fcf39a) `make recovery-dropin-cases` rejected all nine
 cases in the same clone. At commit cf33767 `signoff run signoff/rename_unit_900_recovery.toml --release` gave SIGNOFF
 PASS with 31 checks and nothing open, and `make handoff` built release 1.3's views but failed one read-back check: at SS the boundary model of the
-east outputs lies 6.2 ps below sign-off's figure, against a bound of 6 ps (within 3.4 ps of the flat netlist at every
-port; see Open items). Power at TT on the workload is 35.741 mW against the goal of at most
+east outputs lay 6.2 ps below sign-off's figure, against a bound of 6 ps. Run 021 found the cause in the hand-off's
+own timing sessions, which counted the port budgets from another register than sign-off's. With that corrected
+(commit 0be4158), `make handoff` passed every read-back check on the same layout, its flat timing reads sign-off's
+slack at every corner, and `make handoff-cases` rejected all nine bad views. Power at TT on the workload is 35.741 mW against the goal of at most
 35.8 mW (release 1.2: 36.826 mW), cell area 8,763.8 um2 against at most 8,850 um2 (8,962.8 um2), and hold cells 1,966
 against 4,885. Two layouts before it missed the power goal (run 019: 36.002 mW; run 020: 35.848 mW).
 
@@ -79,7 +81,9 @@ fill bands along the north and south edges.
 - Measuring: `scripts/power_by_class.py` gives power by class of cell from a sign-off power table or from `make
   recovery-power-estimate`, and `scripts/count_hold_cells.tcl` counts hold cells by source and sink.
 - Hand-off: `make handoff` builds release 1.3's views with the spare map; `HANDOFF_RELEASE=1.2`, `1.1` or `1.0`
-  builds the others. The abstract's pins are compared with release 1.2's.
+  builds the others. The abstract's pins are compared with release 1.2's. Every release's views carry the scan chain
+  report of their database. The sessions that read the signed constraints load the cells' LEF, as sign-off's does,
+  so that the port delays count from sign-off's own register.
 - `make signoff` starts the four sign-off runs side by side, 4 threads each, and then runs each release's checks one
   after another. CI runs release 1.3's flow through global placement in place of release 1.2's (below).
 
@@ -153,13 +157,6 @@ power figures.
 - In release 1.3 the spare flops are the latest sinks of the tree: it puts spare flops of two or three groups on one
   leaf that spans up to 50 um, so sign-off's port skew is 43.1 ps (bar 55.6 ps), and the port registers lie
   from -15.0 to +29.6 ps of the flops' mean at SS, within the plan's 30 ps window with 0.4 ps to spare; the spare flops themselves reach their clock up to 46.7 ps after the mean.
-- `make handoff` of release 1.3 fails its boundary check at SS by 0.2 ps: the model of the east outputs gives 80.5 ps
-  of setup slack where sign-off gives 86.7 ps at `dispatch_src_fp[5]`, 6.2 ps apart against a bound of 6 ps. The
-  model is within 3.4 ps of the flat netlist at every port and is pessimistic there, but the flat netlist on the
-  hand-off's parasitics itself reads 3.4 ps below sign-off at that port, and the cause was not found (run 020 record).
-  In release 1.2 sign-off's worst output was on the west edge, where the two agreed within 0.1 ps, so the east outputs
-  had not been compared with sign-off before. Every other view and read-back passed, the abstract's pins equal release 1.2's, and
-  `make handoff-cases` was not run for release 1.3.
 - The four sign-off runs of `make signoff` side by side need more memory than the machine has; the release run gave
   the machine 80 GB of swap and used up to 37 GB of it. The layouts do not depend on it.
 - Release 1.3's threshold-voltage stage runs after detailed routing, so CI, which stops at global placement, does not
@@ -252,7 +249,7 @@ only documents and run records.
 
 To rebuild and re-sign the four releases from a clean checkout, link or create an empty `build/`, then run
 `make signoff THREADS=8` (in the release run 14 minutes for the layouts of releases 1.0 to 1.2 and 12 for release 1.3, then 103 minutes for the four sign-off runs side by side and the checks of each release), `signoff run signoff/rename_unit_900_recovery.toml --release` (about
-55 minutes) and `make handoff` (about 21 minutes). The four sign-off runs side by side need
+55 minutes) and `make handoff` (about 15 minutes in run 021). The four sign-off runs side by side need
 more than the machine's 48 GB: in the release run they took up to 85 GB of memory and swap together, so give the
 machine swap space first. Run `make handoff` after the `--release` run, which empties its folder first: a hand-off
 running beside it loses the sign-off report that its boundary checks read. For one release alone, `make final`, `make
@@ -303,8 +300,13 @@ Verilator, OpenROAD (pictures and hand-off parasitics), KLayout (GDS), Python 3,
 - Release 1.3 (power recovery and spare cells on the grade, a drop-in for release 1.2, with its own layout, sign-off,
   drop-in checks, hand-off and release run): open. Run 020 gave SIGNOFF PASS from `make signoff` for all four
   releases and from `--release`, with the power and area goals met, but `make handoff` failed its boundary check at SS by
-  0.2 ps (open items above), and the one `make signoff` that passed every sign-off run still failed release 1.3's bad
-  cases on the case runner's text, mended and rerun alone.
+  0.2 ps, and the one `make signoff` that passed every sign-off run still failed release 1.3's bad cases on the case
+  runner's text, mended and rerun alone. Run 021 traced the hand-off's miss to its own timing sessions and corrected
+  them (commit 0be4158), and `make handoff` and `make handoff-cases` then passed on the same layout. No release run
+  has been made since, so no single `make signoff` has yet passed every project check.
+- Interface specification and integration notes (seven statements of *Rename unit interface* that left a case open
+  or were false, three of the integration notes, and the scan chain report as a hand-off view): closed. The documents
+  now state what the RTL does, and `make handoff` hands over each release's chain report (run 021).
 
 RTL freeze: the RTL was frozen at commit 296acb5 with `INT_RENAME_REGS` = 112. Two changes came since: the second
 review's allocation changes (854d73b) and slot-named error injection (4590b1f). The outline of a die twice as wide as

@@ -147,6 +147,10 @@ The views now hold the scan chain report (commit 6f98953), copied from the clock
    scan chains 16, flops 8985, lengths 561 562
    5ffcf410dbd02dadaa050a910a12c75100a7ddf9850d7b67edc74bba12d056c8  scan/scan_chains.rpt
 
+The other releases' views below carry theirs: 8,857 flops in chains of 553 and 554 (release 1.0), 8,921 in chains of
+553, 554, 559 and 561 (release 1.1) and 8,921 in chains of 557 and 558 (release 1.2), the lengths that the
+integration notes give.
+
 Other releases
 --------------
 

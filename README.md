@@ -227,9 +227,8 @@ spare cells with its constraint and supply checks, the proof that its placed net
 spares, equals release 1.1's RTL, the early sign-off check on the placed design, and the floorplan and scan check,
 which holds the die's aspect too. CI no longer runs release 1.2's flow through global placement, its placed netlist's
 proof and early check, nor release 1.0's, nor the proof of release 1.1's patched synthesis: `make signoff` rebuilds
-all four releases and proves each final netlist equal to its RTL. CI passed on a fresh clone of cf33767 with an
-empty environment in 13 minutes (6 passed, 0 failed), and before it on 0d6916b in 15 minutes; later commits change
-only documents and run records.
+all four releases and proves each final netlist equal to its RTL. CI passed on a fresh clone of 53b6a27 with an
+empty environment in 9 minutes (6 passed, 0 failed), and before it on cf33767 in 13 minutes.
 
 | command | what it builds or runs |
 |---|---|

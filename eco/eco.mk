@@ -54,9 +54,13 @@ ECO_CHECK_SETTINGS = CHECKS=$(ECO_CHECKS) CHECKS_FLOW=$(ECO) CHECK_RTL="$(ECO_RT
     VT_DESIGN=$(ECO)/final/$(TOP).v MACRO_DEF=$(ECO)/final/$(TOP).def GDS_FILE=$(ECO)/final/$(TOP).gds \
     PDN_REPORT=$(BUILD)/pdn/pdn.rpt SCAN_NETLIST=$(ECO)/final/$(TOP).v SCAN_REPORT=$(ECO_SCAN_REPORT) \
     XPROP_NETLIST=$(ECO)/final/$(TOP).v
-.PHONY: eco-checks eco-check-utilization eco-check-floorplan eco-check-patch
+.PHONY: eco-checks eco-check-utilization eco-check-floorplan eco-check-patch eco-check-directed
 eco-checks: eco-check-utilization eco-check-floorplan
 	$(MAKE) -k check-vt-mix check-macros check-gds check-bench check-scan-shift check-xprop check-xprop-netlist $(ECO_CHECK_SETTINGS)
+
+# The directed bench on the patched RTL and model, which releases 1.2 and 1.3 share.
+eco-check-directed: $(ECO_RTL_FILES) $(ECO_BENCH_FILES)
+	$(MAKE) check-directed $(ECO_CHECK_SETTINGS)
 
 eco-check-utilization:
 	$(call require,$(FINAL)/$(TOP).def $(ECO)/final/$(TOP).def)

@@ -51,7 +51,7 @@ define require
 endef
 
 .PHONY: checks check-utilization check-vt-mix check-macros check-gds check-bench check-scan-shift \
-        check-xprop check-xprop-netlist check-floorplan-targets plant-layout-fault checks-cases
+        check-xprop check-xprop-netlist check-floorplan-targets plant-layout-fault checks-cases check-directed
 
 checks: check-utilization check-vt-mix check-macros check-gds check-bench check-scan-shift check-xprop check-xprop-netlist
 
@@ -92,6 +92,35 @@ $(CHECKS)/bench/workload.log: $(CHECKS)/bench/obj/V$(BENCH_TOP)
 	$< +test=workload +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || { tail -20 $@; exit 1; }
 check-bench: $(BENCH_LOG)
 	python3 scripts/check_bench_figures.py --log $(BENCH_LOG) --limits signoff/rename_unit.limits.toml
+
+# DIRECTED BENCH
+# The directed testbench's runs as the sign-off configurations list them under [[extra_bench]]. Sign-off
+# runs them only inside its mutant and coverage checks, so this gives their own verdict.
+DIRECTED_TOP := rename_directed_tb
+DIRECTED_FILES = $(filter %rename_model.sv,$(CHECK_BENCH)) tests/directed/rename_directed_tb.sv
+DIRECTED_RUNS := $(shell python3 -c 'import tomllib; benches = tomllib.load(open("signoff/rename_unit.toml", "rb")).get("extra_bench", []); print(" ".join(run.replace(" ", ",") for bench in benches if bench["top"] == "$(DIRECTED_TOP)" for run in bench["plusargs"]))')
+check-directed:
+	$(call require,$(CHECK_RTL) $(DIRECTED_FILES))
+	@test -n "$(DIRECTED_RUNS)" || { echo "FAIL no run of $(DIRECTED_TOP) in the sign-off configuration"; exit 1; }
+	@rm -rf $(CHECKS)/directed
+	@mkdir -p $(CHECKS)/directed
+	TMPDIR=/tmp verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal --top-module $(DIRECTED_TOP) \
+	    $(KIT_SEQ_MODEL) $(MACRO_MODELS) $(CHECK_RTL) $(DIRECTED_FILES) -Mdir $(CHECKS)/directed/obj \
+	    > $(CHECKS)/directed/build.log 2>&1 || { tail -20 $(CHECKS)/directed/build.log; echo "FAIL the directed bench does not build"; exit 1; }
+	@status=0; \
+	for run in $(DIRECTED_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(CHECKS)/directed/$$(echo $$run | tr -d '+').log; \
+	  timeout 300 $(CHECKS)/directed/obj/V$(DIRECTED_TOP) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS $(DIRECTED_TOP) $$args"; \
+	  else \
+	    grep -m3 -E '^ERROR' $$log; \
+	    echo "BENCH FAIL $(DIRECTED_TOP) $$args (log $$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # SCAN SHIFT
 check-scan-shift:

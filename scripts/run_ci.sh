@@ -23,6 +23,8 @@ step() {
 
 step function make ci-function
 step eco-function make ci-eco-function
+step directed make check-directed
+step eco-directed make eco-check-directed
 step recovery-flow make recovery-ci-flow
 step recovery-equivalence make recovery-equivalence
 step recovery-early make recovery-ci-early

@@ -34,6 +34,13 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 lib = { typical = "build/flow/macros/fakeregfile_64x64.lib" }
 
+# DIRECTED BENCH
+# Request orders that the main testbench's traffic reaches too rarely, checked against the same model.
+[[extra_bench]]
+top = "rename_directed_tb"
+files = ["build/eco/src/tb/rename_model.sv", "tests/directed/rename_directed_tb.sv"]
+plusargs = ["+test=flush_queue_order +seed=1", "+test=flush_queue_order +seed=2"]
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -98,3 +105,11 @@ build = "python3 tests/cases/make_strap_shift.py --def build/grade/final/rename_
 command = "make grade-check-straps"
 says = "2 shapes differ"
 needs = ["build/grade/final/rename_unit.def", "build/eco/final/rename_unit.def"]
+
+# A one-line RTL fault that only the directed bench catches: a thread flush takes the commit queue's second
+# entry as its own when it belongs to the other thread, and the reverse.
+[[fault]]
+name = "queued_commit_thread"
+patch = "tests/cases/queued_commit_thread.patch"
+command = "make eco-check-directed"
+says = "BENCH FAIL rename_directed_tb"

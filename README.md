@@ -192,6 +192,16 @@ power figures.
   register files have no layout and are checked as their LEF pins.
 - Global routing of release 1.0 left 136 tracks of overflow beside free tracks, and that of release 1.2 27; detailed
   routing ended with no violation in both. The ECO's incremental global route listed two gcell edges one track over.
+- The released testbench (`tb/`) stays as released and did not catch a one-line fault of the commit queue's thread
+  test (a thread flush taking the queue's second entry as its own when it belongs to the other thread). A directed
+  testbench (`tests/directed/rename_directed_tb.sv`) now catches it: sign-off runs it as an extra bench in its mutant
+  and coverage checks (not at a release, where the released bench alone binds), `make check-directed` and `make
+  eco-check-directed` run it alone, CI runs both, and the `queued_commit_thread` fault of every sign-off
+  configuration plants the fault and expects it to fail (commit 37796f3). The fault was run only in a sign-off run
+  of that one fault on the configurations of releases 1.0 and 1.1, where the bench failed both its runs with the
+  fault and passed without it. With the directed bench, `signoff run --only lock,design,bench,mutants,coverage` passed
+  on both sets of sources at 37796f3 (mutants 50 caught of 50 drawn, 3 proved equivalent; coverage 100% of lines
+  and branches). No whole sign-off run and no CI run on a fresh clone has been made with the new bench and fault.
 - Three mutants of the `--seed 2` draw survive in releases 1.0 and 1.1 (releases 1.2 and 1.3 have release 1.1's RTL and bench) (29 of 30 caught, 18 of 20 in control logic). Each
   changes nothing that the ports can show under the specification:
   - The walk order (`rename_rob_rows.sv`), which the specification leaves free.
@@ -244,6 +254,7 @@ empty environment in 9 minutes (6 passed, 0 failed), and before it on cf33767 in
 | `make recovery-power-estimate` | TT power by class of cell of any layout of release 1.3 with a sign-off run's workload activity, on estimated or given parasitics (`POWER_DB`, `POWER_PARASITICS`, `POWER_SPEF`) |
 | `make macro-paths` | clock arrival of the register files, port registers and gated and ungated flops, and the register files' worst paths, on a sign-off run's SS parasitics (`SIGNOFF_OUT` names the run) |
 | `make handoff` | release 1.3's GDS, LEF abstract, Liberty, SPEF and stand-alone SDC for SS, TT and FF, netlist, signed SDC, the stack script, the scan chain report and the spare map, each read back, and the abstract's pins against release 1.2's, in `build/handoff/`; `HANDOFF_RELEASE=1.2`, `1.1` or `1.0` builds the other releases' views |
+| `make check-directed`, `make eco-check-directed` | the directed testbench on release 1.0's sources and on the patched ones, which releases 1.1 to 1.3 share |
 | `make test-checks`, `make handoff-cases` | each layout and hand-off check fed a bad input, which it must reject |
 
 To rebuild and re-sign the four releases from a clean checkout, link or create an empty `build/`, then run

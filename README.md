@@ -201,7 +201,8 @@ power figures.
   of that one fault on the configurations of releases 1.0 and 1.1, where the bench failed both its runs with the
   fault and passed without it. With the directed bench, `signoff run --only lock,design,bench,mutants,coverage` passed
   on both sets of sources at 37796f3 (mutants 50 caught of 50 drawn, 3 proved equivalent; coverage 100% of lines
-  and branches). No whole sign-off run and no CI run on a fresh clone has been made with the new bench and fault.
+  and branches). CI passed on a fresh clone of 7843e4f with an empty environment in 11 minutes (8 passed, 0
+  failed). No whole sign-off run has been made with the new bench and fault.
 - Three mutants of the `--seed 2` draw survive in releases 1.0 and 1.1 (releases 1.2 and 1.3 have release 1.1's RTL and bench) (29 of 30 caught, 18 of 20 in control logic). Each
   changes nothing that the ports can show under the specification:
   - The walk order (`rename_rob_rows.sv`), which the specification leaves free.
